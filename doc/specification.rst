@@ -1,0 +1,479 @@
+=====================================
+rosewood-exseq slice: specification
+=====================================
+
+The exposure sequencer slice turns pattern rows from the rasterizer into
+mirror words for one quarter (256 columns) of a 1024x768 DMD. It keeps a
+window of substrate rows in eight SRAM banks and walks the array one
+64-mirror word per cycle. Each word is read from the substrate rows and
+columns that the tilted array sees, merged per mirror, masked by the column
+enables and the dose state, and handed to the DMD formatter with its row and
+block tags. The array is loaded in 16 reset blocks of 48 rows, and four
+identical slices share the work.
+
+Ports, registers and every rule that is seen at the ports are in the
+interface specification (*rosewood-exseq slice: interface*). This document
+gives the function, the microarchitecture, the floorplan and the clocking,
+and derives the main sizes and margins.
+
+Function
+========
+
+Terms
+-----
+
+- A *substrate row* is one pattern row from the rasterizer: 288 pixels,
+  sent as five 64-bit beats. Pixel ``p`` is bit ``p mod 64`` of beat
+  ``p / 64``. The fifth beat carries pixels 256 to 287 in bits 0 to 31.
+  Pixels 288 to 319 do not exist and read as 0.
+- Substrate rows are numbered in arrival order from 0 after a core reset.
+- A *block pass* is the issue of the 192 mirror words (48 rows of four
+  words) of one reset block, in row order and word order, in answer to one
+  accepted block request.
+- A *frame* starts with every pass of block 0. The frame number is the
+  count of block 0 passes since the core reset (16 bits, wrapping), so the
+  first pass of block 0 is frame 1.
+
+Mirror words
+------------
+
+Each block ``b`` has a first substrate row ``R[b]``. After a core reset
+``R[b] = 48 b``. When a pass of block ``b`` ends, ``R[b]`` grows by the
+SCROLL value of the configuration that the pass used.
+
+Within a pass of block ``b``, mirror row ``r`` (0 to 47) has the global
+mirror row ``i = 48 b + r``, and word ``k`` (0 to 3) holds the mirrors of
+slice columns ``c = 64 k + m``, with ``m`` from 0 to 63. All arithmetic
+below is on unsigned integers, with the register fields of the interface
+specification:
+
+- column accumulator ``G = (COLUMN_ORIGIN + i * COLUMN_TILT) mod 2^22``, in
+  units of 2^-16 pixel
+- column offset ``g = G >> 16`` (0 to 63), and phase
+  ``p = ((G mod 2^16) * PHASES) >> 16`` (0 to PHASES - 1)
+- row offset of column ``c``: ``d(c) = (ROW_ORIGIN + c * ROW_TILT) >> 20``,
+  which is 0 or 1 because ROW_ORIGIN < 2^20 and ``255 * 4095 < 2^20``
+- mirror ``(r, c)`` shows pixel ``c + g`` of substrate row
+  ``R[b] + r + d(c)``
+
+Each word reads two substrate rows, ``A = R[b] + r + d(64 k)`` and
+``A + 1``. Mirror ``m`` takes row ``A + 1`` when ``d(64 k + m) > d(64 k)``.
+Because the tilt per word is below a quarter row, a word never needs a
+third row. Row ``A + 1`` is *used* by the word when at least one of its
+mirrors takes it.
+
+The raw word is then masked in this order:
+
+1. Bad rows. If row ``A`` is bad, or row ``A + 1`` is bad and used, the
+   whole word is 0 and BLANKED_WORDS counts it.
+2. Dose. Before the first word of mirror row ``r``, the counter
+   ``dose[b][p]`` is compared with EXPOSURE_COUNT. If it has reached it, all
+   four words of the row are 0. Otherwise the counter counts up by one when
+   the row's last word is issued. A row whose counter has reached the count
+   does not count.
+3. Column enables. Bit ``m`` of the word is ANDed with bit ``m`` of column
+   enable word ``4 b + k``.
+
+The output word carries ``fmt_row = i``, ``fmt_block = b`` and
+``fmt_last`` on word 3 of row 47.
+
+The dose counters are 12 bits, cleared by a core reset and whenever a
+configuration with CONTROL.DOSE_CLEAR set is applied. They never pass
+EXPOSURE_COUNT, because a row whose counter has reached it does not count.
+A pass of the block that was just active continues from the counts that the
+previous pass left, including its last row.
+
+Window
+------
+
+Substrate row ``R`` is held in slot ``s = R mod 776``, as words ``w = 0``
+to ``4`` (the five beats). Word ``(s, w)`` lies in bank ``(w + 3 s) mod 8``
+at address ``5 (s >> 3) + w``; the highest address is 484. A mirror word
+reads ``(s, k)``, ``(s, k+1)``, ``(s+1, k)`` and ``(s+1, k+1)``, which lie in
+banks ``b0``, ``b0 + 1``, ``b0 + 3`` and ``b0 + 4`` (mod 8) for
+``b0 = (k + 3 s) mod 8``. These are four different banks, so the four words
+of one mirror word are read in one cycle. Because 776 is a multiple of 8,
+slot 0 follows slot 775 with the same bank pattern.
+
+Slot accounting:
+
+- A pass of block ``b`` reads rows ``R[b]`` to ``R[b] + 49`` (48 rows, the
+  successor row ``A + 1`` and a row offset of up to 1), which is 50 slots.
+  A frame in block order reads ``R[0]`` to ``R[15] + 49 = R[0] + 769``, which
+  is 770 slots, and six slots are free when it starts.
+- The writer may write row ``X`` only when ``X <= min_b R[b] + 775``. A slot
+  is therefore released when the last block that reads its row has moved on.
+  With blocks in order, block 0 releases SCROLL rows at the end of each of
+  its passes, and block 15 of the next frame still finds its 50 rows inside
+  the window, for any SCROLL.
+- The generator holds a pass of block ``b`` before its first word until
+  every row up to ``R[b] + 49`` is written. It never reads a row that has
+  not arrived, after a raster stall or a core reset alike.
+- A block that the formatter never requests keeps ``min_b R[b]`` low, and
+  the window then fills and stops the raster stream. The formatter requests
+  every block in each frame.
+
+Rows and beats
+--------------
+
+A row is the beats up to and including the one with ``ras_last``. Beats 0
+to 4 of a row are written into its slot, and any later beat is dropped. A row
+with other than five beats is *bad*: its slot is still used and the next row
+takes the next slot, the bad flag of the slot is set, DROPPED_ROWS counts
+it, and every mirror word that reads it is blanked. A good row clears the
+flag of its slot. The upper 32 bits of beat 4 are written as 0.
+
+Writes and reads share the banks. A mirror word reads four banks in one
+cycle, and a write goes into a cycle in which its bank is not read. A write
+that has waited eight cycles takes a *write slot*: the generator issues no
+word in the next cycle, so every bank is free. With at most eight new rows
+of five beats a frame, a frame takes at most 3,072 + 40 cycles, inside the
+3,136 that the array's 32.5 kHz frame rate allows at 118 MHz (one frame
+every 3,630 cycles, with the 37 kHz of 3,136 cycles kept as margin).
+
+Column enables
+--------------
+
+The column enable bank holds 64 words of 64 bits, word ``4 b + k`` for word
+``k`` of block ``b``. A core reset sets every word to all ones, in the 64
+cycles after the reset ends, before any ready rises. A word written over the
+register ring (ENABLE_ADDRESS, ENABLE_LOW, ENABLE_HIGH) crosses into the core
+as one transfer and is written into the bank in one write slot of the
+generator, so it costs one cycle of issue, counted with the raster write
+slots. Words issued after that cycle use the new enables.
+
+Configuration
+-------------
+
+The ring registers hold a *staged* configuration, which ring writes change.
+A commit frame copies the staged set into the ring's *committed* set with a
+target frame number, and sends it to the core as one transfer. The core
+holds it as *pending*, computes its row offset mask, and applies it at the
+start of the first frame whose number ``N`` has
+``(N - target) mod 2^16 < 2^15`` once the mask is complete. Every slice on the ring
+sees the same broadcast commit and counts the same frames, so the four
+slices switch in the same frame. A target that has already passed applies at
+the next frame.
+
+After a core reset the core has no configuration. The ring side of the
+transfer sends the committed set as a *fresh* transfer whenever its own
+handshake leaves reset, which either reset causes. The core applies a fresh
+transfer (once its row offset mask is complete) if it has no
+configuration, and ignores it otherwise. A
+ring reset alone therefore leaves the core running on the configuration it
+holds, and a core reset alone brings back the last committed set.
+
+Status
+------
+
+FRAME_COUNT, DROPPED_ROWS and BLANKED_WORDS are 16-bit wrapping counters in
+the core, cleared by a core reset. The core sends them to the ring as
+repeated transfers, and ring reads return the last copy that arrived, which
+is at most 20 ``clk_ring`` cycles old while both domains run. A ring reset
+clears the copies until the next transfer.
+
+Microarchitecture
+=================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - raster writer
+     - ``exseq_raster_writer``
+     - input register at the west edge, eight-beat write queue, row beat
+       counter, row and slot pointers, written-up-to pointer, bad flags of
+       the 776 slots, release check against ``min R[b]``
+   * - window buffer
+     - ``exseq_window``, ``exseq_window_bank`` x8
+     - eight 512x64 banks, each with its own address, write data and read
+       capture registers behind one clock gate
+   * - row address generator
+     - ``exseq_row_generator``
+     - request register, 16 block contexts, row position and column
+       accumulators, dose working set and register file, issue control and
+       output credits
+   * - aligner
+     - ``exseq_aligner``
+     - bank select, two 128-to-64 funnel shifts, per-mirror row merge,
+       blanking
+   * - column enables
+     - ``exseq_column_enables``
+     - 64x64 bank addressed by ``4 b + k``, read beside the window, reset
+       fill and ring writes
+   * - output FIFO
+     - ``exseq_output_fifo``
+     - 12 entries of data, row, block and last, registered outputs at the
+       notch corner
+   * - register ring
+     - ``exseq_ring``, ``exseq_config_sync``
+     - ring segment and registers on ``clk_ring``, configuration and status
+       transfers, core-side configuration
+   * - wrappers
+     - ``exseq_sram_512x64``, ``exseq_sram_64x64``, ``exseq_clock_gate``,
+       ``exseq_sync``, ``exseq_reset_sync``
+     - kit macro and cell instances, nothing else
+
+Read pipeline
+-------------
+
+A request accepted at edge 0 gives its first word at the port after edge 8.
+One cycle of the 9-cycle budget is spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - request register
+   * - 1
+     - block context loaded; first word's slots, words, offset, mask and
+       phase
+   * - 2
+     - bank address registers beside each macro, column enable address
+   * - 3
+     - SRAM clock edge, read starts
+   * - 4
+     - read capture registers beside each macro
+   * - 5
+     - transport to the inside corner and bank select
+   * - 6
+     - funnel shifts
+   * - 7
+     - row merge, column enables, dose and bad-row blanking, FIFO write
+   * - 8
+     - FIFO output register drives ``fmt_valid``
+
+``fmt_req_ready`` is high only while the generator is idle or issues the
+active block's last word, so a request is never parked behind a streaming
+block. A formatter that holds its next request valid has it accepted on the
+last word, and the next block's first word issues in the following cycle, so
+the 16 blocks of a frame run back to back. ``fmt_req_ready`` is a register
+output, so the generator decides one cycle ahead whether the next cycle
+issues.
+
+The generator issues a word only while the free FIFO entries minus the words
+in flight are above zero. Eight words can be in flight (edges 1 to 7), two
+more cover the registered ``fmt_ready`` copy and the credit return, and two
+keep the stream going through a single-cycle stall, so the FIFO has 12
+entries. The FIFO pops and its output register loads on the live
+``fmt_valid`` and ``fmt_ready`` of the same cycle. The registered copy of
+``fmt_ready`` feeds only the credit count.
+
+The one-cycle loop
+------------------
+
+The generator steps one word per cycle. The row offset ``d(c)`` depends on
+the column alone, not on the mirror row, so the plan's row position
+accumulator (word step on words 0 to 2, row step on word 3) would repeat the
+same four fractions in every row. We therefore compute ``d(c)`` for the 256
+columns once for each configuration: when a set arrives in the core, a
+21-bit accumulator steps ROW_TILT from ROW_ORIGIN over the 256 columns in 256
+cycles, and the result is held as a 256-bit row offset mask beside the set.
+A pending set applies only once its mask is complete, which takes about
+2.2 us, far less than the frame that a commit is sent ahead of. For word
+``k`` the loop then needs only ``d(64 k)`` (bit ``64 k`` of the mask) and the
+64 mask bits of the word, and the slot of row ``A`` is the running slot of
+``R[b] + r`` plus ``d(64 k)``, modulo 776.
+
+The column accumulator steps ``COLUMN_TILT`` once per mirror row. The phase
+``((G mod 2^16) * PHASES) >> 16`` is formed one row ahead from the next
+value of ``G``, outside the loop, so any PHASES from 4 to 12 costs no
+multiplier in the loop.
+
+The phase selects one of the active block's PHASES counters. The compare
+with EXPOSURE_COUNT and the increment on the row's last word close in one
+cycle, so the loop reads and writes only a working set of PHASES counters,
+which is loaded when a pass starts and written back, as its next-state
+value, when it ends. When the next pass is of the same block, the working set
+carries over instead of being reloaded. The other 15 blocks' counters sit in
+a plain register file behind a clock gate, outside the loop.
+
+PHASES
+------
+
+PHASES is the sizing parameter (4 to 12, planned 8) of the top and the
+generator. One phase costs about 470 cells (16 counters of 12 bits with
+their load and write-back multiplexers). It is set at the first synthesis to
+bring the total nearest the 30,000-cell estimate. It does not change
+throughput.
+
+Clocks, resets, scan and clock gates
+====================================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - runs
+   * - ``clk_core``
+     - 8.474 ns (118 MHz at slow, 1.08 V, 125 C)
+     - every unit but the ring segment, the nine SRAM clock pins
+   * - ``clk_ring``
+     - 50 ns (20 MHz), asynchronous to ``clk_core``
+     - ring segment, ring registers, ring side of the transfers
+   * - shift
+     - 40 ns on both clock ports
+     - scan shift
+
+The SRAM read path (clock to DOUT 6.42 to 6.60 ns at slow, with 5% derate
+and 0.25 ns uncertainty) leaves about 1.2 ns for setup, wire and skew. Every
+DOUT bit therefore goes straight into its capture register with no logic,
+and these registers sit along the macro's pin edge. The column enable bank
+(5.15 ns) is treated the same way. The SRAMs' input hold is 0.7 to 1.05 ns at
+slow against a flop's 0.3 to 0.45 ns clock to output, so each SRAM clock pin
+is tapped about 0.5 ns ahead of its bank registers. That also widens the
+read path. The delay cells that remain count against the 8% hold-buffer
+limit.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through an
+``exseq_reset_sync`` in their own domain. Each reset also has a synchronizer
+in the other domain, so that each side of a transfer sees the other side's
+reset at once, however short the pulse, and holds it for at least one of its
+own cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - synchronizer clock
+     - resets
+   * - ``rst_core_n``
+     - ``clk_core``
+     - all core state
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - ring segment and ring registers
+   * - ``rst_core_n``
+     - ``clk_ring``
+     - ring side of both transfers
+   * - ``rst_ring_n``
+     - ``clk_core``
+     - core side of both transfers
+
+A reset of one domain alone clears that domain's state and holds its ports
+not ready: ``ras_ready``, ``fmt_req_ready`` and ``fmt_valid`` low for the
+core, and a ring segment that passes nothing for the ring. After the core
+reset ends, the core fills the column enable bank and waits for a fresh
+configuration before it raises any ready.
+
+Transfers
+---------
+
+Both transfers use a four-phase request and acknowledge handshake through
+``exseq_sync``, with the data held stable in a register of the sending side
+from before the request rises until the acknowledge returns. The receiving
+side captures the data into a staging register when it sees the request,
+and copies it on only if its synchronized copy of the other side's reset has
+stayed inactive for three of its own cycles after the capture. A reset that
+falls on the capture edge therefore discards the capture instead of applying
+a mix of old and cleared bits. Either reset clears both handshakes, and the
+ring side then starts with a fresh configuration transfer.
+
+A short core reset (a 10 ns pulse) cannot deadlock the handshake. The
+ring-side copy of the core reset asserts asynchronously, clears the ring's
+request at once and holds it clear for at least one ``clk_ring`` cycle, so
+both sides restart from rest.
+
+Scan
+----
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
+40 ns, and the reset synchronizers are bypassed to the reset ports, which
+the tester holds inactive. Eight chains of equal length run on ``clk_core``
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``clk_ring`` (bit 8). No
+chain mixes clocks, and no chain ends on a synchronizer's first stage. The
+RTL ties ``scan_out`` low, and the flow replaces every flop by its scan
+equivalent and stitches the chains by location after the first global
+placement.
+
+Clock gates
+-----------
+
+Each clock gate is an ``exseq_clock_gate`` around the kit's
+``sg13g2_slgcp_1``, with its test enable on ``scan_en``. Gates sit on each
+window bank's registers, the column enable registers, the raster writer's
+queue, the dose register file and the ring's transfer registers.
+
+Floorplan
+=========
+
+The outline is an L. With the die's bounding box W x H, the notch removes
+``x`` from 0.6 W to W and ``y`` from 0.55 H to H, so the core is 0.82 WH.
+The formatter's serializer sits in the notch. The notch holds no rows,
+cells, wires or grid, and the hand-off LEF shows the L.
+
+- Four window banks stack against the west edge of the upper leg and four
+  against the east edge of the lower leg. Each pair faces its pins into a
+  shared channel that opens toward the inside corner. The kit's macro has
+  every signal pin on its bottom edge in orientation N, so the bank above a
+  channel is N and the bank below it is MX.
+- The capture and bank registers of each bank sit in its channel. The
+  aligner, the generator's loop and the output FIFO sit near the inside
+  corner, and the column enable bank lies against the lower leg near the
+  corner, pins facing the merge stage.
+- Raster pins are on the west edge below the west stack. Formatter pins are
+  on the notch's two inner edges, starting at the corner. Ring, clock, reset,
+  scan and ``test_mode`` pins are on the south edge west of the east stack.
+- Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5
+  horizontal straps (which also cross the SRAMs' Metal4 supply pins) and
+  TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is
+  left to the chip.
+
+The outline, the stack heights and the channel widths are derived from the
+first synthesis in the floorplan section of the run records, and the frozen
+outline is stated here at RTL freeze.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - raster inputs and ``ras_ready``
+     - 4.2 ns outside, into or out of a register at the west edge
+   * - formatter ports, in and out
+     - 3.0 ns outside, registers at the notch corner
+   * - ring ports
+     - 22 ns outside on the 50 ns ring clock
+   * - scan ports in shift
+     - 10 ns outside on the 40 ns shift clock
+   * - other ports, any mode
+     - 2.0 ns outside
+   * - crossings and asynchronous inputs
+     - ``set_max_delay`` of at most 8.0 ns
+   * - maximum transition
+     - 1.2 ns (B stepping 0.8 ns)
+   * - uncertainty
+     - setup 0.25 ns core and shift, 1.0 ns ring; hold 0.04 ns (B stepping
+       0.06 ns)
+   * - port drivers and loads
+     - ``sg13g2_buf_4``; 10 fF on formatter and other outputs, 20 fF on
+       raster and ring outputs
+
+The design is flat, so timing across a hierarchy of hardened blocks does not
+apply. The static IR drop limit of 3% per rail is the whole budget of this
+level; the chip's share above the TopMetal1 supply pins is the top's.
+
+Size
+====
+
+The estimate is about 30,000 cells, of which about 6,000 are scan flops:
+the dose counters (16 x PHASES x 12 bits), the window's bank and capture
+registers (8 x 140), the FIFO (12 x 79), the write queue (8 x 66), the 776
+bad flags, the block contexts and the ring's registers.
