@@ -1,0 +1,136 @@
+============================
+Design review of the plan
+============================
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults below, each with its failing case. A
+second reading of the plan added S1 to S4. The specification carries every
+fix, and each row names the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A request accepted while a block streams waits for it, up to 199
+       cycles against 9. Requesting only after ``fmt_last`` costs 8 idle
+       cycles a block, 3,216 cycles a frame against 3,136.
+     - high
+     - ``fmt_req_ready`` only while idle or on the active pass's last word,
+       so acceptance to first word is 8 edges and blocks run back to back
+     - bench runs latency (an assertion on every request, request_latency) and workload (frame_cycles)
+   * - R2
+     - A frame reads 769 to 770 rows, not 768, and nothing stops the
+       generator from reading a row that has not arrived after a raster
+       stall or a core reset.
+     - high
+     - written-up-to pointer; a pass waits until rows up to ``R[b] + 49``
+       are written; slots released at ``min R[b] + 775``
+     - bench runs stalls (raster stalls in mid-frame), contexts (rows arriving after the request), core_reset (frames before the window is full), workload (SCROLL 8)
+   * - R3
+     - ``ras_ready`` falls only when the slots are full, so at full rate a
+       beat waiting for a busy bank is overrun.
+     - high
+     - eight-beat write queue; ``ras_ready`` from its free space with room
+       for the beats in flight
+     - bench runs workload and stalls (full-rate bursts with bank conflicts, every word scored)
+   * - R4
+     - One constant tilt step per word cannot follow a mirror row, and the
+       phase changes within a row.
+     - high
+     - row offsets per column from the configuration, column offset and
+       phase once per mirror row
+     - bench run tilt (tilts 0 and 4095, column offsets 0 and 63, row offset boundary)
+   * - R5
+     - Counting each word as an exposure blanks most words of a block's
+       first pass.
+     - high
+     - the row's counter is compared once per row and counts once per row;
+       a reached count blanks the whole row
+     - bench run dose (small exposure count, blanked rows against the model)
+   * - R6
+     - A core reset alone after ring writes leaves the core on reset values;
+       a ring reset during a transfer makes the core take a mix of bits.
+     - high
+     - request and acknowledge handshake, reset copies in both domains,
+       fresh transfer of the committed set after a core reset
+     - bench runs core_reset and ring_reset (each reset alone in mid-traffic and during a transfer, access in the first cycle after)
+   * - R7
+     - The 512x64 macro has its pins on the bottom edge in N, so the plan's
+       orientations faced no pin edge to a channel.
+     - high
+     - N above each channel, MX below it
+     - floorplan check in CI (every macro pin edge faces its channel)
+   * - R8
+     - A stack with channels and halos is about 1,025 um, against 900 um for
+       the upper leg.
+     - medium
+     - the west stack runs below the corner line, raster pins below it, and
+       the stack heights enter the outline
+     - floorplan run and its picture; floorplan check in CI (pin sides, keep-outs)
+   * - R9
+     - The same block requested twice reloads counts from before the first
+       pass, so its phases pass the exposure count.
+     - medium
+     - next-state write-back, and carry-over of the working set
+     - bench runs dose and latency (the same block twice back to back)
+   * - R10
+     - With a registered ``fmt_ready`` the FIFO loses or repeats the word
+       offered when ready falls.
+     - medium
+     - FIFO pop on live ``fmt_valid`` and ``fmt_ready``; the registered copy
+       feeds only the credits
+     - bench runs stalls, seeds 1 and 2 (ready falling on an issue cycle, every word scored)
+   * - R11
+     - A short row leaves a stale word or shifts later rows; a long row
+       writes into another slot.
+     - medium
+     - slot advances on ``ras_last``, a sixth beat is never written, bad
+       rows are blanked and counted
+     - bench run rows (short and long rows, then good rows, status read over the ring)
+   * - R12
+     - SRAM input hold of 0.7 to 1.05 ns at slow against 0.3 to 0.45 ns of
+       flop clock to output needs about 1,400 delay cells.
+     - medium
+     - SRAM clock pins tapped about 0.5 ns ahead of their bank registers
+     - placed and routed timing at both corners, and the hold-buffer share script
+   * - R13
+     - PHASES moves the count by only 6%, and a phase from the top fraction
+       bits serves only 4 and 8.
+     - medium
+     - phase ``(frac * PHASES) >> 16`` one row ahead; cells counted per unit
+     - first synthesis count per unit in the run records
+   * - S1
+     - A 10 ns core reset pulse can fall between two ``clk_ring`` edges, so
+       the ring never sees it and both handshakes wait for each other.
+     - high
+     - the ring's copy of the core reset asserts asynchronously and holds
+       for at least one ring cycle, clearing the ring's request
+     - bench run core_reset (10 ns pulses swept across a transfer)
+   * - S2
+     - The column enable bank has no write path and no free cycle for a
+       write.
+     - high
+     - ring registers for one 64-bit word, a transfer into the core and one
+       write slot of the generator
+     - bench run ring (column enable words written over the ring and scored)
+   * - S3
+     - A ring reset 1 ns before the core's capture edge lets the core take a
+       mix of old and cleared bits.
+     - high
+     - staging register, copied on only if the ring reset stays inactive
+       for three core cycles after the capture
+     - bench run ring_reset (ring resets placed around the core capture edge)
+   * - S4
+     - A scroll change written to the four slices one by one can straddle a
+       frame boundary and leave them on different rows for good.
+     - medium
+     - staged set, broadcast commit with a target frame, applied by every
+       slice at that frame
+     - bench run ring (broadcast commit applied exactly at its target frame)
