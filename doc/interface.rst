@@ -296,7 +296,8 @@ Addresses are in hexadecimal. Staged registers are read back as written.
      - 3:0
      - staged
      - 8
-     - rows that each block moves on after each of its passes
+     - rows that each block moves on after each of its passes, 0 to 8; a
+       write above 8 stores 8
    * - 08
      - ENABLE_ADDRESS
      - 5:0
@@ -347,6 +348,12 @@ Addresses are in hexadecimal. Staged registers are read back as written.
      - read
      - 0
      - words blanked because they read a bad row
+   * - 13
+     - LATE_COMMITS
+     - 15:0
+     - read
+     - 0
+     - committed sets dropped because their target frame had passed
 
 Staged registers and ENABLE_* take effect only through a commit and an
 enable transfer. A write to a read-only address is ignored.
@@ -356,10 +363,17 @@ Transfers and their order
 
 A configuration transfer and a column enable transfer never run at the same
 time. A fresh configuration goes first, then a commit, then an enable word.
-Each transfer takes at most 12 ``clk_ring`` cycles, and a ring frame takes
-48, so a commit or an enable write is always taken before the next frame can
-bring another. A second commit before the first is sent sends only the later
-set.
+While both domains run, each transfer takes at most 12 ``clk_ring`` cycles,
+and a ring frame takes 48, so a commit or an enable write is taken before
+the next frame can bring another. A second commit before the first is sent
+sends only the later set. An enable word that waits while the core is in
+reset is dropped, and so is a running one; the host writes enable words once
+the core's readies are up.
+
+The host sets a commit's target at least three frames after the FRAME_COUNT
+it read, and sends the next commit only once the previous target frame has
+started. A set whose target has passed when it could apply is dropped and
+counted in LATE_COMMITS (see the specification, section Configuration).
 
 Where requests meet
 ===================
@@ -391,14 +405,24 @@ Where requests meet
        the first is not fixed
    * - a configuration apply and a pass of block 0
      - the pending set applies before that pass, and the pass and the rest
-       of the frame use it
+       of the frame use it; a DOSE_CLEAR in it also clears the counts of the
+       pass that ended in the same cycle
+   * - a commit that reaches a core with no configuration
+     - it replaces the waiting fresh set and applies once its mask is
+       complete
+   * - a commit whose target has passed
+     - dropped and counted in LATE_COMMITS; the active set stays
+   * - a repeated or reordered request that takes a block's first row more
+     than 726 rows ahead of the lowest
+     - the pass waits for rows that cannot be released, and the slice stops
+       until a core reset; the formatter must not do this
    * - a core reset during a transfer
      - the transfer is dropped on both sides; after the reset a fresh
        transfer of the committed set follows, which the core applies at once
    * - a ring reset during a transfer
-     - the transfer is dropped on both sides, and the core keeps the
-       configuration it holds and any pending set it had already taken; the
-       fresh transfer that follows is ignored by the core
+     - the transfer is dropped on both sides, and a core that has a
+       configuration keeps it and any pending set it had already taken; the
+       fresh transfer that follows is then ignored
    * - a reset edge on the capture cycle
      - the capture is discarded unless the other side's reset stays
        inactive for three cycles after it

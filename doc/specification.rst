@@ -78,10 +78,14 @@ The output word carries ``fmt_row = i``, ``fmt_block = b`` and
 ``fmt_last`` on word 3 of row 47.
 
 The dose counters are 12 bits, cleared by a core reset and whenever a
-configuration with CONTROL.DOSE_CLEAR set is applied. They never pass
-EXPOSURE_COUNT, because a row whose counter has reached it does not count.
-A pass of the block that was just active continues from the counts that the
-previous pass left, including its last row.
+configuration with CONTROL.DOSE_CLEAR set is applied. A counter *has reached*
+the count when it is equal to or above EXPOSURE_COUNT, so a count lowered
+without DOSE_CLEAR blanks at once and the counter stays where it is. A pass
+of the block that was just active continues from the counts that the
+previous pass left, including its last row. When a clear applies at the
+start of a frame, it also clears the counts of the pass that ended in the
+same cycle.
+
 
 Window
 ------
@@ -109,9 +113,16 @@ Slot accounting:
 - The generator holds a pass of block ``b`` before its first word until
   every row up to ``R[b] + 49`` is written. It never reads a row that has
   not arrived, after a raster stall or a core reset alike.
-- A block that the formatter never requests keeps ``min_b R[b]`` low, and
-  the window then fills and stops the raster stream. The formatter requests
-  every block in each frame.
+- A pass of block ``b`` can only complete while
+  ``R[b] + 49 <= min R + 775``, that is, while no block's first row is more
+  than 726 rows ahead of the lowest. The formatter requests every block in
+  each frame, and may repeat a block or change the order only within that
+  bound. A block that is never requested keeps ``min R`` low, the window
+  fills, and a pass that needs rows beyond it waits for good.
+- Row numbers are kept modulo 4096 in the hardware, with the slots counted
+  apart, and every compare is a modular difference. The bound above keeps
+  every live row within 2,048 of every other, so this equals the unbounded
+  arithmetic of this section for any length of run.
 
 Rows and beats
 --------------
@@ -126,8 +137,8 @@ flag of its slot. The upper 32 bits of beat 4 are written as 0.
 Writes and reads share the banks. A mirror word reads four banks in one
 cycle, and a write goes into a cycle in which its bank is not read. A write
 that has waited eight cycles takes a *write slot*: the generator issues no
-word in the next cycle, so every bank is free. With at most eight new rows
-of five beats a frame, a frame takes at most 3,072 + 40 cycles, inside the
+word in the next cycle, so every bank is free. SCROLL is at most 8, so with
+at most eight new rows of five beats a frame, a frame takes at most 3,072 + 40 cycles, inside the
 3,136 that the array's 32.5 kHz frame rate allows at 118 MHz (one frame
 every 3,630 cycles, with the 37 kHz of 3,136 cycles kept as margin).
 
@@ -152,8 +163,26 @@ holds it as *pending*, computes its row offset mask, and applies it at the
 start of the first frame whose number ``N`` has
 ``(N - target) mod 2^16 < 2^15`` once the mask is complete. Every slice on the ring
 sees the same broadcast commit and counts the same frames, so the four
-slices switch in the same frame. A target that has already passed applies at
-the next frame.
+slices switch in the same frame. A set that is complete when frame ``N``
+starts applies if ``N`` equals its target and waits while the target lies
+ahead (``(target - N) mod 2^16 < 2^15``). A set whose target has already
+passed is *late*: it is dropped, LATE_COMMITS counts it, and the active set
+stays. A late set never applies in some slices and not in others at
+different frames, so the slices stay in step, and the host sees the count and
+commits again.
+
+The commit must reach every slice, and its set be complete, before the
+target frame starts. A commit frame passes the four slices in 10 us, the
+transfer takes 0.6 us and the mask 2.2 us, and FRAME_COUNT as read over the
+ring can be 11 us old, against a frame of at least 26 us. The host therefore
+sets the target at least three frames after the FRAME_COUNT it read, and
+sends the next commit only once the previous target frame has started (a
+later set replaces a pending one).
+
+While the core has no configuration (after a core reset), every set that
+arrives replaces the one waiting, fresh or commit alike, and applies as soon
+as its mask is complete. No frame can start before that, so a target would
+never be reached.
 
 After a core reset the core has no configuration. The ring side of the
 transfer sends the committed set as a *fresh* transfer whenever its own
@@ -166,8 +195,8 @@ holds, and a core reset alone brings back the last committed set.
 Status
 ------
 
-FRAME_COUNT, DROPPED_ROWS and BLANKED_WORDS are 16-bit wrapping counters in
-the core, cleared by a core reset. The core sends them to the ring as
+FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS and LATE_COMMITS are 16-bit
+wrapping counters in the core, cleared by a core reset. The core sends them to the ring as
 repeated transfers, and ring reads return the last copy that arrived, which
 is at most 20 ``clk_ring`` cycles old while both domains run. A ring reset
 clears the copies until the next transfer.
@@ -285,7 +314,11 @@ A pending set applies only once its mask is complete, which takes about
 The column accumulator steps ``COLUMN_TILT`` once per mirror row. The phase
 ``((G mod 2^16) * PHASES) >> 16`` is formed one row ahead from the next
 value of ``G``, outside the loop, so any PHASES from 4 to 12 costs no
-multiplier in the loop.
+multiplier in the loop. The next block is known only one cycle ahead, so the
+start value of ``G`` for each of the 16 blocks (``COLUMN_ORIGIN +
+48 b COLUMN_TILT``) and its row-0 phase are held in a small table, filled in
+16 cycles after each configuration applies. Block 0's entry is needed first
+and is formed directly from COLUMN_ORIGIN.
 
 The phase selects one of the active block's PHASES counters. The compare
 with EXPOSURE_COUNT and the increment on the row's last word close in one
@@ -476,4 +509,5 @@ Size
 The estimate is about 30,000 cells, of which about 6,000 are scan flops:
 the dose counters (16 x PHASES x 12 bits), the window's bank and capture
 registers (8 x 140), the FIFO (12 x 79), the write queue (8 x 66), the 776
-bad flags, the block contexts and the ring's registers.
+bad flags, the block contexts with their column start table, the pending and
+active row offset masks (2 x 256) and the ring's registers.
