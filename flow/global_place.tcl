@@ -1,0 +1,28 @@
+source [file dirname [info script]]/setup.tcl
+read_timing_views
+read_db $results/3_pdn.odb
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+source [file dirname [info script]]/bank_registers.tcl
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density 0.6
+
+# SCAN STITCHING
+source [file dirname [info script]]/scan_stitch.tcl
+
+# PORT BUFFERS AND SECOND PLACEMENT
+buffer_ports
+global_placement -incremental -timing_driven -density 0.6
+
+save_stage 4_global
+write_verilog $results/4_global.v
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl
+
+# The equivalence check compares a copy without the scan outputs, which the RTL ties low.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $results/4_global_functional.v

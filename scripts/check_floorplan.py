@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+# TARGETS
+NOTCH_X = 0.6                      # share of the width where the notch starts
+NOTCH_Y = 0.55                     # share of the height where the notch starts
+START_UTILIZATION = (0.50, 0.54)   # cells and macros over the core of the L, at the floorplan
+PLACED_UTILIZATION = 0.70          # most after scan, port buffers and repair
+HALO = 20.0                        # least space between a macro and a standard cell, um
+CHANNEL = (80.0, 120.0)            # pin edge to pin edge in a facing pair, um
+GRID = 0.005                       # manufacturing grid, um
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
+CORE_CHAINS = 8
+WINDOW_BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+ENABLE_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+SOUTH_PORTS = re.compile(r"^(ring_|clk_|rst_|scan_|test_mode)")
+
+failures = []
+counts = {}
+
+
+def fail(message, kind=None):
+    kind = kind or message
+    counts[kind] = counts.get(kind, 0) + 1
+    if counts[kind] <= 5:
+        failures.append(message)
+    elif counts[kind] == 6:
+        failures.append(f"and more: {kind}")
+
+
+# LEF
+def read_lef(paths):
+    sizes, directions = {}, {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[(macro, pin)] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return sizes, directions
+
+
+# DEF
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special": []}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text).group(1)
+    design["die"] = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None
+        design["components"][unescape(name)] = (master, location)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for block in section.split("\n    - ")[0:]:
+        block = block.strip().lstrip("- ")
+        if not block:
+            continue
+        name = unescape(block.split()[0])
+        layer = re.search(r"\+ LAYER (\S+) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        special = "+ SPECIAL" in block
+        if layer and place:
+            design["pins"][name] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units, special)
+        else:
+            design["pins"][name] = (None, None, None, special)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)(.*?);", section.group(1), re.S):
+            name, connections, rest = match.groups()
+            pins = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+            design["nets"][unescape(name)] = (pins, layers)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", section.group(1)):
+            layer, width, points = match.groups()
+            if int(width) == 0:
+                continue
+            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            xs, ys, previous = [], [], (None, None)
+            for x, y in coordinates:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                previous = (x, y)
+                xs.append(x / units)
+                ys.append(y / units)
+            half = int(width) / units / 2
+            design["special"].append((layer, min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+    return design
+
+
+def overlaps(a, b, margin=0.0):
+    return a[0] < b[2] + margin and b[0] < a[2] + margin and a[1] < b[3] + margin and b[1] < a[3] + margin
+
+
+def on_grid(value):
+    return abs(value / GRID - round(value / GRID)) < 1e-6
+
+
+# CHECKS
+def check(design, sizes, directions, stage, flow_folder):
+    die = design["die"]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    notch_x, notch_y = NOTCH_X * width, NOTCH_Y * height
+    expected = {(0.0, 0.0), (width, 0.0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0.0, height)}
+    if len(die) != 6 or any(min(abs(x - ex) + abs(y - ey) for ex, ey in expected) > 1.0 for x, y in die):
+        fail(f"outline is not the L with its notch from {NOTCH_X} W and {NOTCH_Y} H: {die}")
+    notch = (notch_x, notch_y, width, height)
+
+    boxes, macros, cells = {}, {}, {}
+    unplaced_area = [0.0]
+    for name, (master, location) in design["components"].items():
+        size = sizes.get(master)
+        if location is None:
+            if stage != "floorplan" or master in (WINDOW_BANK, ENABLE_BANK):
+                fail(f"{name} is not placed", "unplaced instances")
+            elif size:
+                unplaced_area[0] += size[0] * size[1]
+            continue
+        x, y, orient = location
+        if size is None:
+            fail(f"{name}: no LEF size for {master}")
+            continue
+        w, h = size if orient in ("N", "S", "FN", "FS") else (size[1], size[0])
+        boxes[name] = (x, y, x + w, y + h)
+        if master in (WINDOW_BANK, ENABLE_BANK):
+            macros[name] = (master, orient)
+        else:
+            cells[name] = master
+
+    # Utilization of the L
+    rows = design["rows"]
+    if not rows:
+        fail("no placement rows")
+        return
+    row_height = sizes.get("CoreSite", (0.48, 3.78))[1]
+    core_left = min(r[0] for r in rows)
+    core_bottom = min(r[1] for r in rows)
+    core_right = max(r[2] for r in rows)
+    core_top = max(r[1] for r in rows) + row_height
+    core_notch_x = max(r[2] for r in rows if r[1] >= notch_y)
+    core_notch_y = max(r[1] for r in rows if r[2] > notch_x) + row_height
+    core_area = (core_right - core_left) * (core_top - core_bottom) - (core_right - core_notch_x) * (core_top - core_notch_y)
+    used = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in boxes.items()
+               if not design["components"][name][0].startswith(("sg13g2_fill", "sg13g2_decap"))) + unplaced_area[0]
+    utilization = used / core_area
+    print(f"utilization of the L {100 * utilization:.1f}% ({used:.0f} of {core_area:.0f} um2), die {width:.1f} x {height:.1f} um")
+    if stage == "floorplan" and not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
+        fail(f"starting utilization {100 * utilization:.1f}% is outside {START_UTILIZATION}")
+    if stage != "floorplan" and utilization > PLACED_UTILIZATION:
+        fail(f"utilization {100 * utilization:.1f}% is over {100 * PLACED_UTILIZATION:.0f}%")
+
+    # Empty notch
+    for x, y, right in rows:
+        if overlaps((x, y, right, y + row_height), notch):
+            fail(f"a row at ({x}, {y}) reaches into the notch")
+    for name, box in boxes.items():
+        if overlaps(box, notch) and (stage == "placed" or name in macros):
+            fail(f"{name} lies in the notch", "instances in the notch")
+    for layer, *box in design["special"]:
+        if overlaps(box, notch):
+            fail(f"supply shape on {layer} at {box} lies in the notch")
+
+    # Macros: inside, on the grid, apart, and keep-outs
+    if sum(1 for master, _ in macros.values() if master == WINDOW_BANK) != 8 or ENABLE_BANK not in [m for m, _ in macros.values()]:
+        fail("expected eight window banks and one column enable bank")
+    for name in macros:
+        box = boxes[name]
+        if not all(on_grid(value) for value in box[:2]):
+            fail(f"{name} is off the manufacturing grid at {box[:2]}")
+        if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height or overlaps(box, notch):
+            fail(f"{name} lies outside the L")
+        for other in macros:
+            if other < name and overlaps(box, boxes[other]):
+                fail(f"{name} overlaps {other}")
+    for x, y, right in rows:
+        for macro in macros:
+            if overlaps((x, y, right, y + row_height), boxes[macro], HALO - 0.01):
+                fail(f"a row at ({x}, {y}) reaches into the {HALO:.0f} um keep-out of {macro}", "rows in keep-outs")
+                break
+    # Cells are judged once legalized; before that they may still overlap anything.
+    for name in (cells if stage == "placed" else []):
+        for macro in macros:
+            if overlaps(boxes[name], boxes[macro], HALO - 0.01):
+                fail(f"{name} lies within the {HALO:.0f} um keep-out of {macro}", "cells in keep-outs")
+                break
+
+    # Facing pairs: pins on the bottom edge in N, so N above a channel and MX (FS) below it
+    banks = {name: boxes[name] for name, (master, _) in macros.items() if master == WINDOW_BANK}
+    west = [name for name, box in banks.items() if box[2] < notch_x]
+    east = [name for name, box in banks.items() if box[0] > notch_x - 1.0 and box[2] > notch_x]
+    if len(west) != 4 or len(east) != 4:
+        fail(f"window banks are not four in each leg: west {len(west)}, east {len(east)}")
+    for name, box in banks.items():
+        orient = macros[name][1]
+        if orient not in ("N", "FS"):
+            fail(f"{name} has orientation {orient}, not N or MX")
+            continue
+        edge = box[1] if orient == "N" else box[3]
+        partners = [other for other, other_box in banks.items() if other != name
+                    and abs(other_box[0] - box[0]) < 1.0
+                    and macros[other][1] == ("FS" if orient == "N" else "N")
+                    and CHANNEL[0] <= (edge - other_box[3] if orient == "N" else other_box[1] - edge) <= CHANNEL[1]]
+        if len(partners) != 1:
+            fail(f"{name} ({orient}) has no bank facing its pin edge across a channel")
+            continue
+        low, high = (box[1] - CHANNEL[1], box[1]) if orient == "N" else (box[3], box[3] + CHANNEL[1])
+        if name in west:
+            lane = (box[2], low + 1.0, notch_x, high - 1.0)
+        else:
+            lane = (notch_x, low + 1.0, box[0], high - 1.0)
+        for other, other_box in boxes.items():
+            if other in macros and overlaps(lane, other_box) and lane[1] < lane[3]:
+                fail(f"the channel of {name} is closed toward the inside corner by {other}")
+    for name, (master, orient) in macros.items():
+        if master == ENABLE_BANK:
+            box = boxes[name]
+            if orient != "FS":
+                fail(f"{name} has orientation {orient}: its pins must face up toward the merge stage (MX)")
+            if box[3] > notch_y or notch_y - box[3] > 400.0 or abs(box[2] - notch_x) > 60.0:
+                fail(f"{name} is not in the lower leg beside the inside corner")
+
+    # Pin sides and layers
+    west_bottom = min((banks[name][1] for name in west), default=height)
+    east_left = min((banks[name][0] for name in east), default=width)
+    for name, (layer, x, y, special) in design["pins"].items():
+        if special:
+            if layer not in (None, "TopMetal1"):
+                fail(f"supply pin {name} is on {layer}, not TopMetal1")
+            continue
+        if layer is None:
+            fail(f"pin {name} is not placed")
+            continue
+        if layer not in SIGNAL_LAYERS:
+            fail(f"pin {name} is on {layer}")
+        if name.startswith("ras_"):
+            good = x < 1.0 and y < west_bottom
+            side = "the west edge below the west stack"
+        elif name.startswith("fmt_"):
+            good = (abs(x - notch_x) < 1.0 and y > notch_y) or (abs(y - notch_y) < 1.0 and x > notch_x)
+            side = "the notch's inner edges"
+        elif SOUTH_PORTS.match(name):
+            good = y < 1.0 and x < east_left
+            side = "the south edge west of the east stack"
+        else:
+            good, side = False, "no side"
+        if not good:
+            fail(f"pin {name} at ({x:.2f}, {y:.2f}) is not on {side}")
+
+    # Routing layers: wiring here and the flow's settings
+    for name, (pins, layers) in design["nets"].items():
+        if layers - SIGNAL_LAYERS - {"Via1", "Via2", "Via3", "Via4"} and not all(l.startswith("via") for l in layers - SIGNAL_LAYERS):
+            fail(f"net {name} is routed on {sorted(layers - SIGNAL_LAYERS)}")
+    for layer, *box in design["special"]:
+        if layer not in SUPPLY_LAYERS:
+            fail(f"supply shape on {layer}")
+    settings = " ".join(open(path).read() for path in glob.glob(os.path.join(flow_folder, "*.tcl")))
+    ranges = re.findall(r"set_routing_layers\s+-signal\s+(\S+)", settings)
+    if not ranges or any(not r.endswith("-Metal5") for r in ranges):
+        fail(f"the flow's signal layers are {ranges}, not up to Metal5")
+
+    if stage != "floorplan":
+        check_scan(design, directions)
+
+
+def check_scan(design, directions):
+    components, nets = design["components"], design["nets"]
+    plain = [name for name, (master, _) in components.items() if re.match(r"sg13g2_df", master)]
+    flops = {name for name, (master, _) in components.items() if re.match(r"sg13g2_sdf", master)}
+    if plain:
+        fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    if not flops:
+        fail("no scan flops")
+        return
+    net_of = {}
+    loads = {}
+    driver = {}
+    for net, (pins, _) in nets.items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if pin.startswith(("scan_out", "fmt_", "ras_ready", "ring_data_out", "ring_frame_out")):
+                    loads.setdefault(net, []).append((instance, pin))
+                else:
+                    driver[net] = (instance, pin)
+                continue
+            master = components.get(instance, (None,))[0]
+            if directions.get((master, pin)) == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+
+    def clock_of(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            instance, pin = source
+            if instance == "PIN":
+                return pin
+            net = net_of.get((instance, "CLK"), net_of.get((instance, "A")))
+        return None
+
+    def first_stage(flop, clock):
+        source = driver.get(net_of.get((flop, "D")))
+        if source is None or source[0] == "PIN":
+            return True
+        instance = source[0]
+        if "tie" in components[instance][0]:
+            return True
+        return instance in flops and clock_of(instance) != clock
+
+    # Loads behind buffers and inverter pairs, which port buffering and repair put into the chains
+    def reached(net, inverted=False):
+        found, nets = [], [(net, inverted)]
+        while nets:
+            current, odd = nets.pop()
+            for instance, pin in loads.get(current, []):
+                master = components.get(instance, ("",))[0]
+                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    nets.append((net_of.get((instance, "X")), odd))
+                elif re.match(r"sg13g2_inv", master) and pin == "A":
+                    nets.append((net_of.get((instance, "Y")), not odd))
+                elif not odd:
+                    found.append((instance, pin))
+        return found
+
+    lengths = []
+    for index in range(CORE_CHAINS + 1):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        chain, seen = [], set()
+        while net is not None:
+            following = [instance for instance, pin in reached(net) if pin == "SCD"]
+            if len(following) != 1:
+                break
+            flop = following[0]
+            if flop in seen:
+                fail(f"scan chain {index} loops at {flop}")
+                break
+            seen.add(flop)
+            chain.append(flop)
+            net = net_of.get((flop, "Q"))
+        if not chain or ("PIN", f"scan_out[{index}]") not in reached(net):
+            fail(f"scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+            lengths.append(len(chain))
+            continue
+        clocks = {clock_of(flop) for flop in chain}
+        wanted = "clk_ring" if index == CORE_CHAINS else "clk_core"
+        if clocks != {wanted}:
+            fail(f"scan chain {index} is clocked by {sorted(map(str, clocks))}, not {wanted} alone")
+        if first_stage(chain[-1], wanted):
+            fail(f"scan chain {index} ends on a first synchronizer stage, {chain[-1]}")
+        lengths.append(len(chain))
+    print("scan chains " + " ".join(str(length) for length in lengths))
+    core = lengths[:CORE_CHAINS]
+    if max(core) - min(core) > 1:
+        fail(f"the core chains are not balanced: {core}")
+    if sum(lengths) != len(flops):
+        fail(f"the chains hold {sum(lengths)} of {len(flops)} scan flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--stage", choices=["floorplan", "global", "placed"], default="placed")
+    parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+    parser.add_argument("--lef", nargs="*")
+    arguments = parser.parse_args()
+    lefs = arguments.lef
+    if not lefs:
+        views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+        lefs = [os.path.join(views, name + ".lef") for name in ("sg13g2_tech", "sg13g2_stdcell", WINDOW_BANK, ENABLE_BANK)]
+    sizes, directions = read_lef(lefs)
+    design = read_def(arguments.def_file)
+    check(design, sizes, directions, arguments.stage, arguments.flow)
+    for message in failures:
+        print("FAIL " + message)
+    print(f"floorplan check: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
