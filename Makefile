@@ -99,3 +99,16 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# FLOW CHECKS
+# The flow stops on a constraint that matches nothing, an unconstrained endpoint, an illegal macro
+# or an unconnected supply.
+placed-checks: $(BUILD)/4_global.odb
+	$(LAYOUT_ENV) STAGE=4_global MODE_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(call layout,flow/placed_checks.tcl,$(BUILD)/4_global.checks.log)
+
+ci-flow: placed-checks
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci placed-checks
+ci:
+	bash scripts/ci.sh

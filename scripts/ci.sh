@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Continuous integration steps, each counted as passed or failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CORES="${CI_CORES:-8}"
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    echo "ci: $name: $*"
+    if "$@" > "$OUT/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED (last lines of $OUT/$name.log)"
+        tail -n 25 "$OUT/$name.log"
+    fi
+}
+
+# FRONT END
+step front signoff run signoff/exseq_slice.toml --only lock,design,bench,coverage,mutants -j "$CORES" --out "$OUT/front"
+
+# FLOW THROUGH GLOBAL PLACEMENT
+# Synthesis, floorplan, scan swap, grid and global placement with scan stitching, then the flow's
+# own checks (constraints that match nothing, unconstrained endpoints, macros, supplies), the
+# floorplan and scan targets, and the equivalence proof of the placed netlist.
+step flow make ci-flow
+
+# EARLY SIGN-OFF
+step early signoff run signoff/exseq_slice.toml --early build/flow/4_global.def -j "$CORES" --out "$OUT/early"
+
+for name in front early; do
+    grep -h "^SIGNOFF" "$OUT/$name.log" || true
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
