@@ -1,4 +1,4 @@
-lassign $argv file_list sdc_file out_dir
+lassign $argv file_list sdc_file out_dir by_unit
 set views $env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 set_thread_count $threads
@@ -32,6 +32,9 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 read_rtl -top exseq_slice {*}$sources
+
+# A count by unit keeps every module, with logic still optimised across their borders.
+if {$by_unit eq "by_unit"} { set_keep_hierarchy -all -across }
 
 # REGISTERS
 # Registers keep their names, polarity and count, so that the RTL check pairs them one to one.
