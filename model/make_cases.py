@@ -537,23 +537,31 @@ def case_tilt(phases):
     return case
 
 
-# Core reset alone in mid-pass and during commit transfers, frames before the window is
-# full after it (design review R2, R6).
 # Every block context and its dose counters in the register file: each block passes
 # three times with another block between, an odd scroll moves its rows, and the rows of
 # a new pass arrive only after its request, so that the pass waits on its own context.
 # A clear then applies while every phase of the active block has counted.
 def case_contexts(phases):
     case = Case("contexts", 10, phases)
-    case.fmt_mode(FMT_RANDOM, 20)
     case.ras_mode(RAS_FULL)
-    counting = Configuration(row_tilt=300, row_origin=0xF_0000, column_tilt=0x2000,
-                             column_origin=0x01_0000, exposure_count=8, scroll=7)
-    case.stage(counting)
+
+    # The same block back to back, each pass held for rows that follow its request. A
+    # formatter that stalls often leaves gaps in the issue just before a last word, and the
+    # third pass of the run starts from a position that the second took over directly.
+    case.fmt_mode(FMT_RANDOM, 128)
+    case.stage(Configuration(row_tilt=300, row_origin=0xF_0000, column_tilt=0xFFF,
+                             column_origin=0x01_0000, scroll=15))
     case.commit(1)
+    case.passes([0, 0, 0, 0, 0, 0], late_rows=True)
+
+    case.fmt_mode(FMT_RANDOM, 20)
+    counting = Configuration(row_tilt=300, row_origin=0xF_0000, column_tilt=0xFFF,
+                             column_origin=0x01_0000, exposure_count=14, scroll=7)
+    case.stage(counting)
+    case.commit(case.model.core.frame_count + 1)
     case.passes([0], late_rows=True)
     case.stage(replace(counting, dose_clear=1, scroll=9))
-    case.commit(2)
+    case.commit(case.model.core.frame_count + 1)
     for block in range(1, 16):
         case.passes([block, block - 1, block], late_rows=True)
 
@@ -564,6 +572,8 @@ def case_contexts(phases):
     return case
 
 
+# Core reset alone in mid-pass and during commit transfers, frames before the window is
+# full after it (design review R2, R6).
 def case_core_reset(phases):
     case = Case("core_reset", 7, phases)
     case.fmt_mode(FMT_RANDOM, 20)
