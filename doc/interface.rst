@@ -297,7 +297,7 @@ Addresses are in hexadecimal. Staged registers are read back as written.
      - staged
      - 8
      - rows that each block moves on after each of its passes, 0 to 8; a
-       write above 8 stores 8
+       write whose bits 3:0 exceed 8 stores 8
    * - 08
      - ENABLE_ADDRESS
      - 5:0
@@ -436,8 +436,8 @@ A core reset (``rst_core_n`` low) clears, at once and until two
 - ``ras_ready``, ``fmt_req_ready`` and ``fmt_valid`` low, the FIFO empty
 - every pass stopped, ``R[b] = 48 b``, the next beat taken as beat 0 of
   substrate row 0, every slot free and every bad flag clear
-- every dose counter 0, FRAME_COUNT, DROPPED_ROWS and BLANKED_WORDS 0, no
-  configuration and no pending set
+- every dose counter 0, FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS and
+  LATE_COMMITS 0, no configuration and no pending set
 
 After it ends, the core writes all ones into the 64 column enable words (64
 cycles) and waits for the fresh configuration. Only then do ``ras_ready``

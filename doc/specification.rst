@@ -159,9 +159,7 @@ Configuration
 The ring registers hold a *staged* configuration, which ring writes change.
 A commit frame copies the staged set into the ring's *committed* set with a
 target frame number, and sends it to the core as one transfer. The core
-holds it as *pending*, computes its row offset mask, and applies it at the
-start of the first frame whose number ``N`` has
-``(N - target) mod 2^16 < 2^15`` once the mask is complete. Every slice on the ring
+holds it as *pending* and computes its row offset mask. Every slice on the ring
 sees the same broadcast commit and counts the same frames, so the four
 slices switch in the same frame. A set that is complete when frame ``N``
 starts applies if ``N`` equals its target and waits while the target lies

@@ -38,6 +38,9 @@ TRANSFER = 0x0C
 FRAME_COUNT = 0x10
 DROPPED_ROWS = 0x11
 BLANKED_WORDS = 0x12
+LATE_COMMITS = 0x13
+STATUS = (FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS, LATE_COMMITS)
+SCROLL_LIMIT = 8
 
 # staged register: (field, width)
 STAGED = {
@@ -101,6 +104,7 @@ class Core:
         self.frame_count = 0
         self.dropped_rows = 0
         self.blanked_words = 0
+        self.late_commits = 0
         self.enables = [WORD_MASK] * ENABLE_WORDS
         self.configuration = None
         self.pending = None
@@ -125,7 +129,10 @@ class Core:
             self.apply(configuration)
 
     def take_commit(self, configuration, target):
-        self.pending = (configuration, target & 0xFFFF)
+        if self.configuration is None:
+            self.apply(configuration)
+        else:
+            self.pending = (configuration, target & 0xFFFF)
 
     def apply(self, configuration):
         self.configuration = configuration
@@ -143,8 +150,12 @@ class Core:
             self.frame_count = (self.frame_count + 1) & 0xFFFF
             if self.pending is not None:
                 configuration, target = self.pending
-                if (self.frame_count - target) & 0xFFFF < 0x8000:
+                ahead = (target - self.frame_count) & 0xFFFF
+                if ahead == 0:
                     self.apply(configuration)
+                    self.pending = None
+                elif ahead >= 0x8000:
+                    self.late_commits = (self.late_commits + 1) & 0xFFFF
                     self.pending = None
         base = self.first_row[block]
         if base + BLOCK_ROWS + 1 > self.writer_limit():
@@ -189,6 +200,7 @@ class Core:
             FRAME_COUNT: self.frame_count,
             DROPPED_ROWS: self.dropped_rows,
             BLANKED_WORDS: self.blanked_words,
+            LATE_COMMITS: self.late_commits,
         }[address]
 
 
@@ -239,7 +251,7 @@ class Slice:
             return ring.commit_target
         if address == TRANSFER:
             return 0
-        if address in (FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS):
+        if address in STATUS:
             return self.core.status(address)
         if address in (ENABLE_ADDRESS, ENABLE_LOW, ENABLE_HIGH):
             raise ValueError("write-only enable registers have no defined read value")
@@ -249,7 +261,10 @@ class Slice:
         ring = self.ring
         if address in STAGED:
             field, width = STAGED[address]
-            ring.staged = replace(ring.staged, **{field: data & ((1 << width) - 1)})
+            value = data & ((1 << width) - 1)
+            if address == SCROLL:
+                value = min(value, SCROLL_LIMIT)
+            ring.staged = replace(ring.staged, **{field: value})
         elif address == ENABLE_ADDRESS:
             ring.enable_address = data & 0x3F
         elif address == ENABLE_LOW:

@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from exseq_model import (  # noqa: E402
     BLANKED_WORDS, BROADCAST, COMMIT, COMMIT_TARGET, CONTROL, COLUMN_ORIGIN, COLUMN_TILT,
     DROPPED_ROWS, EMPTY, ENABLE_ADDRESS, ENABLE_HIGH, ENABLE_LOW, ENUMERATE, EXPOSURE_COUNT,
-    FRAME_COUNT, PASS_WORDS, PHASES, READ, ROW_ORIGIN, ROW_TILT, SCROLL, SLICE_ID, STAGED,
-    TRANSFER, WINDOW_SLOTS, WORD_MASK, WRITE, Configuration, Slice, frame_bits,
+    FRAME_COUNT, LATE_COMMITS, PASS_WORDS, PHASES, READ, ROW_ORIGIN, ROW_TILT, SCROLL, SCROLL_LIMIT,
+    SLICE_ID, STAGED, TRANSFER, WINDOW_SLOTS, WORD_MASK, WRITE, Configuration, Slice, frame_bits,
 )
 
 HEADER_MAGIC = 0x5E51
@@ -484,8 +484,8 @@ def case_dose(phases):
     case.fmt_mode(FMT_RANDOM, 40)
     case.ras_mode(RAS_FULL)
 
-    # eight phases, three rows of each phase per block
-    eight = Configuration(column_tilt=0x2000, column_origin=0x01_0000, exposure_count=3)
+    # eight phases of about six rows each per block, three rows of each exposed
+    eight = Configuration(column_tilt=1365, column_origin=0x01_0000, exposure_count=3)
     case.stage(eight)
     case.commit(1)
     case.passes([0, 2, 2, 3, 2, 5, 5])
@@ -519,20 +519,26 @@ def case_tilt(phases):
     case.fmt_mode(FMT_ALWAYS)
     case.ras_mode(RAS_FULL)
     blocks = [0, 3, 9, 15]
-    # The scrolls bring block 15 to row 774 for the last frame, so that its pass wraps
-    # the window and its end position wraps again.
+    # Scroll writes of 15 and 9 store 8. The scrolls bring block 15 to row 774 for the
+    # last frame, so that its pass wraps the window and its end position wraps again.
     settings = [
-        Configuration(scroll=15),
-        Configuration(row_tilt=4095, row_origin=0xFFFFF, column_tilt=4095, column_origin=0x3F_FFFF, scroll=15),
-        Configuration(row_tilt=4095, row_origin=4351, column_tilt=0, column_origin=0x3F_0000, scroll=0),
-        Configuration(row_tilt=4095, row_origin=4350, column_tilt=4095, column_origin=0, scroll=15),
-        Configuration(row_tilt=2048, row_origin=0x8_0000, column_tilt=1, column_origin=0x20_0001, scroll=9),
-        Configuration(row_tilt=1, row_origin=0x7FFFF, column_tilt=0x800, column_origin=0x00_FFFF, scroll=3),
+        (Configuration(scroll=15), 1),
+        (Configuration(row_tilt=4095, row_origin=0xFFFFF, column_tilt=4095, column_origin=0x3F_FFFF, scroll=15), 2),
+        (Configuration(row_tilt=4095, row_origin=4351, column_tilt=0, column_origin=0x3F_0000, scroll=0), 1),
+        (Configuration(row_tilt=4095, row_origin=4350, column_tilt=4095, column_origin=0, scroll=15), 2),
+        (Configuration(row_tilt=2048, row_origin=0x8_0000, column_tilt=1, column_origin=0x20_0001, scroll=9), 1),
+        (Configuration(row_tilt=4094, row_origin=1, column_tilt=4094, column_origin=0x3E_8000, scroll=6), 1),
+        (Configuration(row_tilt=1, row_origin=0x7FFFF, column_tilt=0x800, column_origin=0x00_FFFF, scroll=3), 1),
     ]
-    for frame, configuration in enumerate(settings, start=1):
+    for configuration, frames in settings:
         case.stage(configuration)
-        case.commit(frame)
-        case.passes(blocks)
+        case.read(SCROLL, expect=min(configuration.scroll, SCROLL_LIMIT))
+        case.ring_wait()
+        case.commit(case.model.core.frame_count + 1)
+        for _ in range(frames):
+            case.passes(blocks)
+    if case.model.core.first_row[15] != 774 + 3:
+        raise ValueError("the scrolls no longer take block 15 across the window's end")
     case.end()
     return case
 
@@ -548,9 +554,11 @@ def case_contexts(phases):
     # The same block back to back, each pass held for rows that follow its request. A
     # formatter that stalls often leaves gaps in the issue just before a last word, and the
     # third pass of the run starts from a position that the second took over directly.
+    # The largest scroll makes each pass reach its new rows soonest, so a pass that starts
+    # before they are written reads their slots.
     case.fmt_mode(FMT_RANDOM, 128)
     case.stage(Configuration(row_tilt=300, row_origin=0xF_0000, column_tilt=0xFFF,
-                             column_origin=0x01_0000, scroll=15))
+                             column_origin=0x01_0000, scroll=8))
     case.commit(1)
     case.passes([0, 0, 0, 0, 0, 0], late_rows=True)
 
@@ -560,7 +568,7 @@ def case_contexts(phases):
     case.stage(counting)
     case.commit(case.model.core.frame_count + 1)
     case.passes([0], late_rows=True)
-    case.stage(replace(counting, dose_clear=1, scroll=9))
+    case.stage(replace(counting, dose_clear=1))
     case.commit(case.model.core.frame_count + 1)
     for block in range(1, 16):
         case.passes([block, block - 1, block], late_rows=True)
@@ -630,6 +638,19 @@ def case_core_reset(phases):
     case.ring_wait()
     case.add_rows(100)
     case.passes([0, 1])
+
+    # a late set is counted until a core reset, which brings it back as the fresh set
+    case.stage(patterns[0])
+    case.commit(case.model.core.frame_count)
+    case.passes([0, 1])
+    case.quiesce()
+    case.read(LATE_COMMITS, expect=1)
+    case.ring_wait()
+    case.core_reset(10000)
+    case.wait_ring(COMMIT_SETTLE)
+    case.read(LATE_COMMITS, expect=0)
+    case.ring_wait()
+    case.passes([0, 1])
     case.end()
     return case
 
@@ -696,7 +717,7 @@ def case_ring(phases):
     case.enumerate(2)
     case.check_registers([SLICE_ID, CONTROL, ROW_TILT, ROW_ORIGIN, COLUMN_TILT, COLUMN_ORIGIN,
                           EXPOSURE_COUNT, SCROLL, COMMIT_TARGET, TRANSFER, FRAME_COUNT,
-                          DROPPED_ROWS, BLANKED_WORDS, 0x0D, 0x0F, 0x13, 0x80, 0xFF])
+                          DROPPED_ROWS, BLANKED_WORDS, LATE_COMMITS, 0x0D, 0x0F, 0x14, 0x80, 0xFF])
     for address, (_, width) in STAGED.items():
         case.write(address, 0xFFFFFFFF if address != SCROLL else 0xA5A5A5A3)
     case.check_registers(list(STAGED))
@@ -773,20 +794,33 @@ def case_ring(phases):
     case.check_registers([ROW_TILT, COMMIT_TARGET, TRANSFER])
     case.passes([0, 1, 8])
 
-    # a target half the frame space ahead is still to come
+    # a target 0x7FFF frames ahead waits through the next frames
     case.stage(first)
-    case.commit((case.model.core.frame_count + 1 + 0x8000) & 0xFFFF)
+    case.commit((case.model.core.frame_count + 1 + 0x7FFF) & 0xFFFF)
     case.passes([0, 8, 0])
 
-    # the next commit replaces it, and a target 0x7FFF frames back has passed
+    # The next commit replaces it with the frame that has just started as its target.
+    # The set is late, so it is dropped and counted once, and the words keep the active set.
+    case.stage(base)
+    case.commit(case.model.core.frame_count)
+    case.passes([0, 8, 0])
+    case.quiesce()
+    case.read(LATE_COMMITS, expect=1)
+    case.check_registers([FRAME_COUNT, COMMIT_TARGET])
+
+    # targets half the frame space ahead and 0x7FFF frames back have passed as well
+    case.stage(first)
+    case.commit((case.model.core.frame_count + 1 + 0x8000) & 0xFFFF)
+    case.passes([0, 8])
     case.stage(base)
     case.commit((case.model.core.frame_count + 1 - 0x7FFF) & 0xFFFF)
     case.passes([0, 8])
-    case.stage(later)
-    case.commit((case.model.core.frame_count - 3) & 0xFFFF)
+
+    # a target on the next frame applies there
+    case.commit(case.model.core.frame_count + 1)
     case.passes([0, 8])
     case.quiesce()
-    case.check_registers([FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS, COMMIT_TARGET])
+    case.check_registers([FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS, LATE_COMMITS, COMMIT_TARGET])
     case.end()
     return case
 

@@ -24,6 +24,7 @@ module exseq_config_sync (
     output reg  [15:0]  frame_count_copy,
     output reg  [15:0]  dropped_rows_copy,
     output reg  [15:0]  blanked_words_copy,
+    output reg  [15:0]  late_commits_copy,
     // core side (clk_core)
     input  wire         frame_accept,
     input  wire         count_dropped_row,
@@ -282,6 +283,7 @@ module exseq_config_sync (
     end
 
     wire config_apply;
+    wire frame_late;
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -292,7 +294,7 @@ module exseq_config_sync (
         end else begin
             if (pending_load)
                 pending_valid <= 1'b1;
-            else if (config_apply)
+            else if (config_apply || frame_late)
                 pending_valid <= 1'b0;
             if (pending_load)
                 mask_busy <= 1'b1;
@@ -310,20 +312,25 @@ module exseq_config_sync (
     end
 
     // CORE SIDE: APPLY
-    // Frame N is the count after the accepting edge. A target counts as reached when
-    // (N - target) mod 2^16 is below 2^15. Without a configuration the core takes any
-    // set once its mask is complete, because no frame starts before it has one. A
-    // commit that replaced the fresh set after a core reset is therefore not held back.
+    // Frame N is the count after the accepting edge. A complete set applies when N is
+    // its target, waits while (target - N) mod 2^16 is below 2^15, and is dropped as
+    // late otherwise. Without a configuration the core takes any set once its mask is
+    // complete, because no frame starts before it has one. A commit that replaced the
+    // fresh set after a core reset is therefore not held back.
     reg  [15:0] frame_count;
     reg  [15:0] dropped_rows;
     reg  [15:0] blanked_words;
+    reg  [15:0] late_commits;
     wire        active_clk;
 
     wire [15:0] frame_number = frame_count + 16'd1;
-    wire        target_reached = (frame_number - pending_target) < 16'h8000;
+    wire [15:0] target_distance = pending_target - frame_number;
     wire        pending_complete = pending_valid && !mask_busy;
-    wire        frame_apply = frame_accept && pending_complete && target_reached;
+    wire        frame_decision = frame_accept && pending_complete;
+    wire        frame_apply = frame_decision && (target_distance == 16'd0);
     wire        fresh_apply = !cfg_valid && pending_complete;
+
+    assign frame_late = frame_decision && target_distance[15];
 
     assign config_apply = frame_apply || fresh_apply;
 
@@ -398,6 +405,7 @@ module exseq_config_sync (
             frame_count <= 16'd0;
             dropped_rows <= 16'd0;
             blanked_words <= 16'd0;
+            late_commits <= 16'd0;
         end else begin
             if (frame_accept)
                 frame_count <= frame_number;
@@ -405,6 +413,8 @@ module exseq_config_sync (
                 dropped_rows <= dropped_rows + 16'd1;
             if (count_blanked_word)
                 blanked_words <= blanked_words + 16'd1;
+            if (frame_late)
+                late_commits <= late_commits + 16'd1;
         end
     end
 
@@ -412,7 +422,7 @@ module exseq_config_sync (
     // A new status transfer is launched as soon as the last one is back at rest.
     reg        status_busy;
     reg        status_answered;
-    reg [47:0] status_hold;
+    reg [63:0] status_hold;
     wire       status_acknowledge_seen;
     wire       status_hold_clk;
 
@@ -448,9 +458,9 @@ module exseq_config_sync (
 
     always @(posedge status_hold_clk or negedge core_handshake_rst_n) begin
         if (!core_handshake_rst_n)
-            status_hold <= 48'd0;
+            status_hold <= 64'd0;
         else
-            status_hold <= {frame_count, dropped_rows, blanked_words};
+            status_hold <= {frame_count, dropped_rows, blanked_words, late_commits};
     end
 
     exseq_sync u_status_acknowledge_sync (
@@ -463,7 +473,7 @@ module exseq_config_sync (
     // RING SIDE: STATUS CAPTURE AND CHECK
     wire       status_request_seen;
     reg [1:0]  status_check;                       // ring cycles since the capture
-    reg [47:0] status_staging;
+    reg [63:0] status_staging;
     wire       status_staging_clk;
 
     exseq_sync u_status_request_sync (
@@ -501,7 +511,7 @@ module exseq_config_sync (
 
     always @(posedge status_staging_clk or negedge ring_handshake_rst_n) begin
         if (!ring_handshake_rst_n)
-            status_staging <= 48'd0;
+            status_staging <= 64'd0;
         else
             status_staging <= status_hold;
     end
@@ -513,10 +523,12 @@ module exseq_config_sync (
             frame_count_copy <= 16'd0;
             dropped_rows_copy <= 16'd0;
             blanked_words_copy <= 16'd0;
+            late_commits_copy <= 16'd0;
         end else if (status_copy) begin
-            frame_count_copy <= status_staging[47:32];
-            dropped_rows_copy <= status_staging[31:16];
-            blanked_words_copy <= status_staging[15:0];
+            frame_count_copy <= status_staging[63:48];
+            dropped_rows_copy <= status_staging[47:32];
+            blanked_words_copy <= status_staging[31:16];
+            late_commits_copy <= status_staging[15:0];
         end
     end
 

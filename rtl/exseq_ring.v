@@ -94,7 +94,7 @@ module exseq_ring (
                     8'h04: staged_column_tilt <= frame_data[11:0];
                     8'h05: staged_column_origin <= frame_data[21:0];
                     8'h06: staged_exposure_count <= frame_data[11:0];
-                    8'h07: staged_scroll <= frame_data[3:0];
+                    8'h07: staged_scroll <= (frame_data[3:0] > 4'd8) ? 4'd8 : frame_data[3:0];
                     8'h08: enable_address <= frame_data[5:0];
                     8'h09: enable_low <= frame_data;
                     8'h0A: enable_high <= frame_data;
@@ -144,6 +144,7 @@ module exseq_ring (
     wire [15:0] frame_count_copy;
     wire [15:0] dropped_rows_copy;
     wire [15:0] blanked_words_copy;
+    wire [15:0] late_commits_copy;
 
     wire enable_strobe = write_frame && (frame_address == 8'h0A);
 
@@ -171,6 +172,7 @@ module exseq_ring (
         .frame_count_copy         (frame_count_copy),
         .dropped_rows_copy        (dropped_rows_copy),
         .blanked_words_copy       (blanked_words_copy),
+        .late_commits_copy        (late_commits_copy),
         .frame_accept             (frame_accept),
         .count_dropped_row        (count_dropped_row),
         .count_blanked_word       (count_blanked_word),
@@ -209,6 +211,7 @@ module exseq_ring (
             8'h10: read_value = {16'd0, frame_count_copy};
             8'h11: read_value = {16'd0, dropped_rows_copy};
             8'h12: read_value = {16'd0, blanked_words_copy};
+            8'h13: read_value = {16'd0, late_commits_copy};
             default: read_value = 32'd0;
         endcase
     end
