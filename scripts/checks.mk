@@ -1,0 +1,141 @@
+include tools/sim.mk
+
+# Included ahead of the flow's rules, these rules must not become the default goal.
+goal_before_checks := $(.DEFAULT_GOAL)
+
+CHECKS = build/checks
+CHECK_FLOW ?= build/flow
+CHECK_THREADS = 4
+CHECK_MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CHECK_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LEF = $(CHECK_VIEWS)/lef/sg13g2_stdcell.lef $(foreach memory,$(CHECK_MEMORIES),$(CHECK_VIEWS)/lef/$(memory).lef)
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MEMORY_MODELS = $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach memory,$(CHECK_MEMORIES),$(KIT_MODELS)/sg13g2_sram/verilog/$(memory).v)
+
+# The latest stage that exists is judged unless a path is given.
+SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.v $(CHECK_FLOW)/4_global.v))
+SCAN_REPORT ?= $(CHECK_FLOW)/4_global.log
+HOLD_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.def $(CHECK_FLOW)/8_route.def $(CHECK_FLOW)/6_cts.def $(CHECK_FLOW)/5_place.def))
+CLOCK_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.def $(CHECK_FLOW)/6_cts.def $(CHECK_FLOW)/5_place.def))
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_CORNERS ?= slow typ fast
+FINAL_SPEF = $(if $(filter %/9_final.def,$(CLOCK_DEF)),$(CHECK_FLOW)/9_final$(1).spef)
+CLOCK_SPEF_slow ?= $(call FINAL_SPEF,_slow)
+CLOCK_SPEF_typ ?= $(call FINAL_SPEF,)
+CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
+
+.PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
+	clock-report-bad
+checks: xprop scan-flush hold-share clock-report
+checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad
+
+# sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
+sim_verdict = \
+	if [ $$status -eq 0 ] && grep -q '$(3) PASS' $(2); then \
+		sed -n 's/^.*$(3) PASS: /$(1): PASS, /p' $(2); \
+	else \
+		reason=$$(grep -m1 '$(3) FAIL' $(2) | sed 's/^.*$(3) FAIL:* *//'); \
+		echo "$(1): FAIL, $${reason:-the simulator stopped with status $$status} (log $(2))"; \
+		exit 1; \
+	fi
+
+# X PROPAGATION
+# xprop_run(folder, RTL files)
+xprop_run = mkdir -p $(1) && \
+	$(call simulate,xprop_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(2) tests/xprop_tb.sv,$(1)/sim.log); status=$$?; \
+	grep '^XPROP:' $(1)/sim.log; \
+	$(call sim_verdict,xprop,$(1)/sim.log,XPROP)
+
+xprop:
+	@rm -rf $(CHECKS)/xprop
+	@$(call xprop_run,$(CHECKS)/xprop,$(CHECK_RTL))
+
+# A copy of the RTL whose ring segment keeps its data stages' reset but not its frame stages'.
+BROKEN_RTL = $(CHECKS)/xprop_broken
+xprop-broken:
+	@rm -rf $(BROKEN_RTL) && mkdir -p $(BROKEN_RTL)/rtl && cp $(CHECK_RTL) $(BROKEN_RTL)/rtl/
+	@grep -q "frame_stage <= 51'd0;" $(BROKEN_RTL)/rtl/exseq_ring.v || \
+		{ echo "xprop-broken: FAIL, the ring has no frame stage reset to remove"; exit 1; }
+	@sed -i "/frame_stage <= 51'd0;/d" $(BROKEN_RTL)/rtl/exseq_ring.v
+	@if ( $(call xprop_run,$(BROKEN_RTL),$(addprefix $(BROKEN_RTL)/rtl/,$(notdir $(CHECK_RTL)))) ); then \
+		echo "xprop-broken: FAIL, the check passed a ring without its frame stage reset"; exit 1; \
+	else \
+		echo "xprop-broken: PASS, the check failed on a ring without its frame stage reset"; \
+	fi
+
+# SCAN FLUSH
+# scan_run(folder, tracer arguments): trace every chain, then shift a pattern through all of them
+scan_run = rm -rf $(1) && mkdir -p $(1) && \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --lef $(CHECK_LEF) --report $(SCAN_REPORT) --out $(1) $(2) \
+		> $(1)/trace.log 2>&1; traced=$$?; \
+	cat $(1)/trace.log; \
+	if [ -s $(1)/plusargs.f ]; then \
+		$(call simulate,scan_flush_tb,-f $(1)/plusargs.f $(CELL_MODELS) $(MEMORY_MODELS) $$(cat $(1)/netlist.f) tests/scan_flush_tb.sv,$(1)/sim.log); \
+		status=$$?; \
+	else status=1; touch $(1)/sim.log; fi; \
+	grep 'SCAN FLUSH: chain' $(1)/sim.log | grep -v ' 0 wrong$$'; \
+	if [ $$traced -eq 0 ] && [ $$status -eq 0 ] && grep -q 'SCAN FLUSH PASS' $(1)/sim.log; then \
+		echo "scan-flush: PASS, $$(sed -n 's/^.*SCAN FLUSH PASS: //p' $(1)/sim.log), lengths $$(sed -n 's/^.*traced lengths //p' $(1)/trace.log), $(SCAN_NETLIST)"; \
+	else \
+		wrong=$$(grep -c 'SCAN FLUSH: chain .* [1-9][0-9]* wrong$$' $(1)/sim.log); \
+		echo "scan-flush: FAIL, tracing $$([ $$traced -eq 0 ] && echo passed || echo failed), wrong bits on $$wrong of 9 chains, simulator status $$status (logs in $(1))"; \
+		exit 1; \
+	fi
+
+scan-flush:
+	@$(call scan_run,$(CHECKS)/scan,)
+
+# A copy of the netlist with chain 3 opened halfway.
+scan-flush-cut:
+	@if ( $(call scan_run,$(CHECKS)/scan_cut,--cut 3) ); then \
+		echo "scan-flush-cut: FAIL, the check passed an open chain"; exit 1; \
+	else \
+		echo "scan-flush-cut: PASS, the check failed on an open chain"; \
+	fi
+
+# HOLD BUFFER SHARE
+hold-share:
+	@mkdir -p $(CHECKS)/hold
+	@test -n "$(HOLD_DEF)" || { echo "hold-share: FAIL, no layout to judge"; exit 1; }
+	@echo "hold-share: $(HOLD_DEF)"
+	@python3 scripts/hold_share.py $(HOLD_DEF) --lef $(CHECK_LEF) --list $(CHECKS)/hold/cells.txt
+
+hold-share-bad:
+	@if python3 scripts/hold_share.py tests/cases/hold_share_bad.def --lef $(CHECK_LEF); then \
+		echo "hold-share-bad: FAIL, the check passed tests/cases/hold_share_bad.def"; exit 1; \
+	else \
+		echo "hold-share-bad: PASS, the check failed on tests/cases/hold_share_bad.def"; \
+	fi
+
+# CLOCK ARRIVAL
+# One session a corner. Without a corner's SPEF, wires are estimated from the placement.
+clock-report:
+	@rm -rf $(CHECKS)/clock && mkdir -p $(CHECKS)/clock
+	@test -n "$(CLOCK_DEF)" || { echo "clock-report: FAIL, no layout to report"; exit 1; }
+	@skews=""; \
+	for corner in $(CLOCK_CORNERS); do \
+		case $$corner in slow) spef="$(CLOCK_SPEF_slow)";; typ) spef="$(CLOCK_SPEF_typ)";; fast) spef="$(CLOCK_SPEF_fast)";; esac; \
+		CORNER=$$corner DEF=$(CLOCK_DEF) SDC=$(CLOCK_SDC) SPEF=$$spef REPORT=$(CHECKS)/clock/$$corner.rpt \
+			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+			> $(CHECKS)/clock/$$corner.log 2>&1 || \
+			{ grep -m1 'clock-report: FAIL' $(CHECKS)/clock/$$corner.log || \
+				echo "clock-report: FAIL, openroad stopped at $$corner (log $(CHECKS)/clock/$$corner.log)"; exit 1; }; \
+		cat $(CHECKS)/clock/$$corner.rpt; \
+		skews="$$skews $$corner $$(awk '$$1 == "clk_core" && $$2 == "registers" { print $$7 }' $(CHECKS)/clock/$$corner.rpt)"; \
+	done; \
+	echo "clock-report: done, $(CLOCK_DEF), clk_core register skew (ns):$$skews"
+
+# A layout without the clock ports.
+clock-report-bad:
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk clock-report CHECKS=$(CHECKS)/clock_bad \
+		CLOCK_DEF=tests/cases/hold_share_bad.def CLOCK_CORNERS=typ CLOCK_SPEF_typ=; then \
+		echo "clock-report-bad: FAIL, the report ran on a layout without clocks"; exit 1; \
+	else \
+		echo "clock-report-bad: PASS, the report failed on tests/cases/hold_share_bad.def"; \
+	fi
+
+.DEFAULT_GOAL := $(goal_before_checks)

@@ -1,0 +1,97 @@
+proc fail {message} {
+    puts "clock-report: FAIL, $message"
+    exit 1
+}
+
+# INPUTS
+# One corner a session, so that each corner's figures come from its own views alone.
+foreach name {CORNER DEF SDC REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# VIEWS
+# The memories have no -40 C view, so their -55 C one stands in at the fast corner.
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $views $corner]} { fail "unknown corner $corner" }
+lassign [dict get $views $corner] cells memory_suffix
+
+if {[catch {
+    read_liberty $platform/lib/$cells.lib
+    foreach memory $memories { read_liberty $platform/lib/${memory}_$memory_suffix.lib }
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach memory $memories { read_lef $platform/lef/$memory.lef }
+    read_def $::env(DEF)
+    read_sdc $::env(SDC)
+} message]} {
+    fail "inputs not read: $message"
+}
+
+# PARASITICS
+# Arrivals are reported without the constraints' derating.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {[catch {read_spef $::env(SPEF)} message]} { fail "parasitics not read: $message" }
+    set wires "parasitics $::env(SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set wires "wires estimated from the placement"
+}
+
+# ARRIVALS
+proc summary {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    format "%6d %9.3f %9.3f %9.3f %9.3f" [llength $values] $low $high $mean [expr {$high - $low}]
+}
+
+set lines [list "corner $corner, $wires, arrival of the rising clock edge in ns, without derating" \
+    [format "%-9s %-10s %6s %9s %9s %9s %9s" clock sinks pins min max mean skew]]
+set empty {}
+set memory_pins 0
+foreach clock {clk_core clk_ring} {
+    if {[llength [get_clocks -quiet $clock]] == 0} { fail "no clock $clock in $::env(SDC)" }
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            fail "no arrival at [get_full_name $pin]"
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell in $memories} {
+            lappend macros $arrival
+            incr memory_pins
+        } else {
+            lappend registers $arrival
+        }
+    }
+    if {[llength $registers] == 0} { lappend empty "$clock registers" }
+    foreach {sinks values} [list registers $registers memories $macros] {
+        if {[llength $values] > 0} {
+            lappend lines [format "%-9s %-10s %s" $clock $sinks [summary $values]]
+        }
+    }
+}
+set placed_memories 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $memories} { incr placed_memories }
+}
+if {$placed_memories > 0 && $memory_pins == 0} { lappend empty "memory clock pins" }
+
+set report [open $::env(REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $empty] > 0} { fail "no clock pins found: [join $empty {, }]" }
+exit 0
