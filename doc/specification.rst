@@ -331,9 +331,9 @@ PHASES
 
 PHASES is the sizing parameter (4 to 12, planned 8) of the top and the
 generator. One phase costs about 470 cells (16 counters of 12 bits with
-their load and write-back multiplexers). It is set at the first synthesis to
-bring the total nearest the 30,000-cell estimate. It does not change
-throughput.
+their load and write-back multiplexers). It does not change throughput. The
+first synthesis gave 30,055 cells at PHASES = 8, within 0.2% of the
+30,000-cell estimate, so PHASES is 8 (run synth-1 in the run records).
 
 Clocks, resets, scan and clock gates
 ====================================
