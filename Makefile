@@ -13,12 +13,15 @@ RTL_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.ar
 LAYOUT_ENV = RESULTS=$(BUILD) SDC=$(FUNC_SDC)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place ci-flow equiv check-floorplan pictures clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds views ci-flow equiv check-floorplan pictures clean-flow FORCE
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.png
 place: $(BUILD)/5_place.odb pictures
 	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
 ci-flow: $(BUILD)/4_global.odb check-floorplan equiv
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that changes, so a stage runs
 # again only when the content of its inputs does.
@@ -68,6 +71,68 @@ $(STAMPS)/detail: $(BUILD)/4_global.odb FORCE
 
 $(BUILD)/5_place.odb: $(STAMPS)/detail
 	$(LAYOUT_ENV) $(call layout,flow/detail_place.tcl,$(BUILD)/5_place.log)
+
+# CLOCK TREE AND ROUTING
+$(STAMPS)/cts: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl flow/hold_share.tcl $(FUNC_SDC))
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(BUILD)/6_cts.log)
+
+$(STAMPS)/groute: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/hold_share.tcl flow/report_brief.tcl $(FUNC_SDC))
+
+$(BUILD)/7_groute.odb: $(STAMPS)/groute
+	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl,$(BUILD)/7_groute.log)
+
+$(STAMPS)/route: $(BUILD)/7_groute.odb FORCE
+	$(call stamp,$(BUILD)/7_groute.def flow/setup.tcl flow/detail_route.tcl)
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
+	$(LAYOUT_ENV) $(call layout,flow/detail_route.tcl,$(BUILD)/8_route.log)
+
+$(STAMPS)/final: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl flow/hold_share.tcl $(FUNC_SDC))
+
+$(BUILD)/9_final.odb: $(STAMPS)/final
+	$(LAYOUT_ENV) $(call layout,flow/final.tcl,$(BUILD)/9_final.log)
+
+# GDS AND HAND-OFF VIEWS
+PYTHON_EXE ?= python3
+HANDOFF = $(BUILD)/handoff
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+$(STAMPS)/gds: $(BUILD)/9_final.odb FORCE
+	$(call stamp,$(BUILD)/9_final.def flow/merge_gds.py)
+
+# The kit's memory layouts leave their bit cells empty.
+$(BUILD)/9_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/9_final.def --top exseq_slice --out $@ \
+		--map $(VIEWS)/sg13g2.map --lef $(VIEWS)/lef/sg13g2_tech.lef $(VIEWS)/lef/sg13g2_stdcell.lef \
+		$(MEMORIES:%=$(VIEWS)/lef/%.lef) --gds $(VIEWS)/gds/sg13g2_stdcell.gds $(MEMORIES:%=$(VIEWS)/gds/%.gds) \
+		--allow-empty '^RM_IHPSG13_1P_BITKIT_' > $(BUILD)/9_final.gds.log 2>&1
+
+$(STAMPS)/handoff: $(BUILD)/9_final.gds FORCE
+	$(call stamp,$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.gds flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+# Each corner's timing view and each mode's constraints come from a session of their own.
+$(HANDOFF)/exseq_slice.gds: $(STAMPS)/handoff
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/views.sdc
+	for corner in slow typ fast; do \
+		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
+	done
+	for mode in func shift; do \
+		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=slow MODE=$$mode $(call layout,flow/views.tcl,$(HANDOFF)/$$mode.log) || exit 1; \
+	done
+	cp $(BUILD)/9_final.v $(HANDOFF)/exseq_slice.v
+	for corner in slow fast; do cp $(BUILD)/9_final_$$corner.spef $(HANDOFF)/exseq_slice_$$corner.spef; done
+	cp $(BUILD)/9_final.spef $(HANDOFF)/exseq_slice_typ.spef
+	cp $(BUILD)/9_final.gds $@
+
+gds: $(BUILD)/9_final.gds
+views: $(HANDOFF)/exseq_slice.gds
 
 # CHECKS
 check-floorplan: $(BUILD)/4_global.odb

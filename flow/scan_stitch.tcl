@@ -85,14 +85,27 @@ proc stitch {chain index block} {
     set old [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[regexp {tie} [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
+    remove_dead_drivers $old
+}
+
+# Synthesis may have put a buffer between the tie cell and the port. Once the port has left the net,
+# such buffers and ties drive nothing, and a netlist written later would give the old net the port's name.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver $iterm
         }
-        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+        set input "NULL"
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} return
+            if {[$inst findITerm A] ne "NULL"} { set input [[$inst findITerm A] getNet] }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $input
     }
 }
 

@@ -19,8 +19,42 @@ proc read_timing_views {} {
     read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     foreach memory $memories {
-        read_liberty -corner slow $platform/lib/${memory}_slow_1p08V_125C.lib
-        read_liberty -corner fast $platform/lib/${memory}_fast_1p32V_m55C.lib
+        read_liberty -corner slow [memory_view ${memory}_slow_1p08V_125C.lib]
+        read_liberty -corner fast [memory_view ${memory}_fast_1p32V_m55C.lib]
+    }
+}
+
+# The platform's memory views give the read data's capacitance limit as 6.4e-14 in a library whose
+# unit is the picofarad, so every read data net would break it. A run-time copy takes the kit's 0.064.
+proc memory_view {name} {
+    global platform results
+    file mkdir $results/liberty
+    set input [open $platform/lib/$name]
+    set text [read $input]
+    close $input
+    set copy $results/liberty/$name
+    set output [open $copy w]
+    puts -nonewline $output [regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064}]
+    close $output
+    return $copy
+}
+
+# Sign-off extracts with the platform's nominal rules and scales capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one. Estimates take the platform's values with the same spread.
+set rc_spread {slow 1.12 fast 0.88}
+proc set_corner_rc {} {
+    global platform rc_spread
+    set input [open $platform/setRC.tcl]
+    set lines [split [read $input] \n]
+    close $input
+    dict for {corner scale} $rc_spread {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            }
+        }
     }
 }
 
@@ -32,6 +66,7 @@ proc read_constraints {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_false_path -from [get_ports {scan_en test_mode}]
     source $platform/setRC.tcl
+    set_corner_rc
     set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
 }
 

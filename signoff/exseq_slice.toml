@@ -1,10 +1,11 @@
 include = "signoff/exseq_slice.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,168 @@
+source [file dirname [info script]]/setup.tcl
+read_timing_views
+read_db $results/5_place.odb
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# MEMORY CLOCK PINS
+# The memories' input hold (0.7 to 1.05 ns at slow) is longer than a flop's clock to output, so each
+# memory is clocked about 0.5 ns ahead of the registers that drive it. Their clock pins leave the net
+# while the tree is built, and are tapped from an upper level of it afterwards.
+set memory_taps {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    dict set memory_taps $inst [$pin getNet]
+    $pin disconnect
+}
+
+# TREES
+# The Liberty fanout limit of 8 holds on the tree too. The bound on skew keeps the builder from
+# spending skew on data paths, which would move the port registers away from the mean. Clock nets
+# keep the default routing rule, because the ways past the column enable bank have no tracks to spare.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+
+# A clock with a handful of sinks can be left without a buffer, which sign-off counts as no tree.
+foreach clock {clk_core clk_ring} {
+    set net [[$block findBTerm $clock] getNet]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$iterm isOutputSignal]} continue
+        if {![regexp {^sg13g2_(buf|inv)} [$master getName]]} {
+            puts "TREE $clock still drives [[$iterm getInst] getName] directly; buffering the net"
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name ${clock}_root -net_name ${clock}_root
+            break
+        }
+    }
+}
+
+# Mean clock arrival at slow, midway between early and late, of the rising edge at a pin
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# Ungated nets of the clk_core tree with the polarity of the clock and room for one more load
+proc tree_nets {block} {
+    set found {}
+    set queue [list [[$block findBTerm clk_core] getNet] 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {$inverted ^ [string match sg13g2_inv* $master]}]
+                }
+            }
+        }
+        if {!$inverted && $loads < 8} { lappend found $net }
+    }
+    return $found
+}
+
+# MEMORY CLOCK TAPS
+# The aim is a little over 0.5 ns, which keeps hold repair at the memories small.
+estimate_parasitics -placement
+set lead 0.55
+set tap_delay 0.12
+dict for {memory old_net} $memory_taps {
+    set clock_pin [$memory findITerm A_CLK]
+    set pin_box [$clock_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # The registers that drive the memory's inputs
+    set arrivals {}
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [$other getInst]
+            if {[$driver findITerm CLK] eq "NULL" || [[$driver getMaster] isBlock]} continue
+            set at [rise_arrival [pin_name [$driver findITerm CLK]]]
+            if {$at ne ""} { dict set arrivals [$driver getName] $at }
+        }
+    }
+    if {![dict size $arrivals]} { error "no clocked register drives [$memory getName]" }
+    set bank [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set target [expr {$bank - $lead}]
+
+    # Tree nets ranked by how near their driver output, plus a tap buffer, comes to the target; far
+    # nets pay for their wire at 0.2 ps/um. The best few are tried with the buffer in place.
+    set ranked {}
+    foreach net [tree_nets $block] {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        set at [rise_arrival [pin_name $driver]]
+        if {$at eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        lappend ranked [list [expr {abs($at + $tap_delay + 0.0002 * $distance - $target) + 0.0002 * $distance}] $net]
+    }
+    if {![llength $ranked]} { error "no tree net to tap for [$memory getName]" }
+    set name "[string map {. _ [ _ ] _ \\ {}} [$memory getName]]_clock"
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set best ""
+    set best_error 1e9
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
+        set net [lindex $item 1]
+        $clock_pin connect $net
+        set tap [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [pin_name $clock_pin]]] \
+            -location $location -buffer_name $name -net_name $name]
+        estimate_parasitics -placement
+        set error [expr {abs($bank - [rise_arrival [pin_name $clock_pin]] - $lead)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+        set tap_net [$clock_pin getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy [$block findInst [get_full_name $tap]]
+        odb::dbNet_destroy $tap_net
+    }
+
+    $clock_pin connect $best
+    set tap [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [pin_name $clock_pin]]] \
+        -location $location -buffer_name $name -net_name $name]
+    set_dont_touch $tap
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
+    estimate_parasitics -placement
+    set memory_at [rise_arrival [pin_name $clock_pin]]
+    puts [format "TAP %s on %s: bank registers %.3f ns (%d), memory %.3f ns, lead %.3f ns" [$memory getName] \
+        [$best getName] $bank [dict size $arrivals] $memory_at [expr {$bank - $memory_at}]]
+}
+detailed_placement
+
+# PORT BUDGETS AND REPAIR
+# The port delays count from the mean arrival of the tree that now stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
+detailed_placement
+check_placement
+source [file dirname [info script]]/hold_share.tcl
+
+save_stage 6_cts
+report_clock_skew
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl

@@ -1,0 +1,54 @@
+source [file dirname [info script]]/setup.tcl
+read_timing_views
+read_db $results/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# NOTCH
+# The formatter pins on the notch edges abut the routing obstructions over the notch, which the router
+# counts as shorts. Each obstruction on a metal layer moves into the notch by that layer's spacing, so
+# the pins clear it and no wire fits between it and the outline.
+set block [ord::get_db_block]
+set notch [[lindex [$block getBlockages] 0] getBBox]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$box xMin] < [$notch xMin] || [$box yMin] < [$notch yMin] || [$layer getType] ne "ROUTING"} continue
+    set spacing [$layer getSpacing]
+    set corners [list [expr {[$box xMin] + $spacing}] [expr {[$box yMin] + $spacing}] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer {*}$corners
+}
+
+# CAPACITY
+# Metal2 and Metal3 carry the memory pins and the pin escapes, so they keep the most room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $results/7_groute_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+source [file dirname [info script]]/report_brief.tcl
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+global_route -end_incremental
+puts "REPORT antenna nets [check_antennas]"
+
+check_placement
+source [file dirname [info script]]/hold_share.tcl
+save_stage 7_groute
+
+estimate_parasitics -global_routing
+source [file dirname [info script]]/report.tcl
