@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/checks.mk
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
@@ -177,3 +178,11 @@ ci-flow: placed-checks
 .PHONY: ci placed-checks
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds every stage whose inputs changed, up to the hand-off views, then runs the sign-off command
+# and the project's own checks on the final layout.
+.PHONY: signoff
+signoff: views
+	signoff run signoff/exseq_slice.toml -j $(THREADS)
+	$(MAKE) checks

@@ -32,6 +32,12 @@ step front signoff run signoff/exseq_slice.toml --only lock,design,bench,coverag
 # floorplan and scan targets, and the equivalence proof of the placed netlist.
 step flow make ci-flow
 
+# OWN CHECKS
+# No control output unknown after reset (four-state RTL simulation), and a flush through every
+# scan chain of the placed netlist.
+step xprop make xprop
+step scan_flush make scan-flush SCAN_NETLIST=build/flow/4_global.v
+
 # EARLY SIGN-OFF
 step early signoff run signoff/exseq_slice.toml --early build/flow/4_global.def -j "$CORES" --out "$OUT/early"
 
