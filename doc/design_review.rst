@@ -5,8 +5,11 @@ Design review of the plan
 The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults below, each with its failing case. A
-second reading of the plan added S1 to S4. The specification carries every
-fix, and each row names the bench run or flow run that covers it.
+second reading of the plan added S1 to S4. The specification's own changes
+(row offsets per configuration instead of a row position accumulator, the
+configuration transfers and commits) had the same kind of review, which
+found C1 to C9. The specification carries every fix, and each row names the
+bench run or flow run that covers it, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +137,67 @@ fix, and each row names the bench run or flow run that covers it.
      - staged set, broadcast commit with a target frame, applied by every
        slice at that frame
      - bench run ring (broadcast commit applied exactly at its target frame)
+   * - C1
+     - A broadcast commit reaches the last slice about 10 us after the
+       first; with the target one frame ahead, some slices apply the set a
+       frame later than others, for good if SCROLL changed.
+     - high
+     - a set applies only at the frame equal to its target; a late set is
+       dropped and counted in LATE_COMMITS; the host sets the target at
+       least three frames after the FRAME_COUNT it read
+     - bench run ring (late targets dropped and counted, an exact target
+       applied), core_reset (count cleared by a core reset)
+   * - C2
+     - A commit arriving while the fresh set's mask is computed, after a
+       core reset, could either deadlock or be lost.
+     - high
+     - while the core has no configuration, each arriving set replaces the
+       one waiting and applies once its mask is complete
+     - bench run core_reset (commit during a held core reset)
+   * - C3
+     - Two commits one ring frame apart can leave slices on different sets
+       for one frame.
+     - medium
+     - the host sends the next commit only after the previous target frame
+       has started; a later set replaces a pending one
+     - a rule for the host, stated in the interface; no bench run
+   * - C4
+     - Repeating block 15 pushes its rows beyond the release limit, and the
+       slice stops.
+     - medium
+     - the formatter keeps every block within 726 rows of the lowest; stated
+       in the specification and the interface
+     - a rule for the formatter; no bench run
+   * - C5
+     - SCROLL up to 15 allows 75 raster beats a frame, beyond the 64 write
+       slots of the requirement.
+     - medium
+     - SCROLL capped at 8
+     - bench run tilt (writes of 15 and 9 read back as 8 and act as 8)
+   * - C6
+     - The next block is known one cycle ahead, so the phase of a pass's
+       first row cannot come from the previous row's accumulator.
+     - medium
+     - a table of the 16 blocks' column start values and row-0 phases,
+       filled after each configuration applies
+     - bench runs contexts and dose (blocks out of order, eight phases)
+   * - C7
+     - Unbounded row numbers have no width, and a finite counter that wraps
+       becomes the minimum and stops the writer.
+     - medium
+     - row numbers modulo 4,096 with modular compares, slots counted apart
+     - no bench run reaches the wrap (about 500 frames); argued in the
+       specification, section Window
+   * - C8
+     - Enable words written while the core is in reset or filling have no
+       stated outcome.
+     - low
+     - a waiting or running enable word is dropped by a core reset; the
+       host writes enable words once the readies are up
+     - a rule for the host, stated in the interface; no bench run
+   * - C9
+     - A dose clear at a frame start meets the previous pass's write-back,
+       and lowering EXPOSURE_COUNT leaves counters above it.
+     - low
+     - the clear wins; "reached" means equal or above
+     - bench runs contexts (clear while every counter is non-zero) and dose
