@@ -464,9 +464,28 @@ cells, wires or grid, and the hand-off LEF shows the L.
   TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is
   left to the chip.
 
-The outline, the stack heights and the channel widths are derived from the
-first synthesis in the floorplan section of the run records, and the frozen
-outline is stated here at RTL freeze.
+The outline follows from the first synthesis (run records place-1 and
+route-2). The east stack of four banks with its channel and halos is about
+1,005 um tall and must fit the lower leg, which sets H, and W then gives 52%
+utilization of the L's core.
+
+The RTL was frozen at commit ``775435c``, with this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die bounding box W x H
+     - 2,370 x 1,880 um
+   * - notch (northeast)
+     - x from 1,422 to 2,370 um, y from 1,034 to 1,880 um (948 x 846 um)
+   * - die area of the L
+     - 3,653,592 um2
+   * - starting utilization of the L's core
+     - 52%
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Budgets
 =======
