@@ -1,0 +1,114 @@
+=======================================
+rosewood-exseq slice: integration notes
+=======================================
+
+These notes are for the chip team that places four slices beside the DMD
+formatter. The function and the ports are in the specification and the
+interface specification.
+
+Hand-off views
+==============
+
+``make views`` builds every view of the A stepping into
+``build/flow/handoff/``. The B stepping's views come from the ECO's own
+build. Nothing in either folder is committed: both rebuild from the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``exseq_slice.gds``
+   * - abstract
+     - ``exseq_slice.lef``, the L outline with the notch open
+   * - timing
+     - ``exseq_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``, each written in
+       a session of its own
+   * - netlist
+     - ``exseq_slice.v``, without fill cells
+   * - parasitics
+     - ``exseq_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints
+     - ``exseq_slice_func.sdc`` and ``exseq_slice_shift.sdc``
+
+Outline, supplies and layers
+============================
+
+The die is an L of 2,370 x 1,880 um with the northeast notch from x =
+1,422 um and y = 1,034 um, where the formatter's serializer sits. The notch
+holds no cells, wires or grid, and the top may route through it. The block
+uses Metal1 to Metal5 for signals. Its supply pins VDD and VSS are the
+TopMetal1 straps, and TopMetal2 is left to the chip. The block's own static
+drop is measured with the straps fed at their ends (run route-2: 0.11% at
+54.3 mW), so the chip's share of the 3% limit is what remains above the
+TopMetal1 pins.
+
+Pin order on the formatter side
+===============================
+
+The formatter pins sit on the notch's two inner edges and start at the
+inside corner (1,422, 1,034) um. The floorplan script places them and writes
+their centres to ``build/flow/formatter_pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order from the corner
+     - first pin centre
+     - pitch
+   * - notch west edge, going north
+     - Metal3
+     - ``fmt_data[0]`` to ``fmt_data[63]``
+     - (1,421.64, 1,044.08) um
+     - 2.52 um
+   * - notch south edge, going east
+     - Metal2
+     - ``fmt_valid``, ``fmt_ready``, ``fmt_last``, ``fmt_row[0]`` to
+       ``fmt_row[9]``, ``fmt_block[0]`` to ``fmt_block[3]``,
+       ``fmt_req_valid``, ``fmt_req_ready``, ``fmt_req_block[0]`` to
+       ``fmt_req_block[3]``
+     - (1,431.84, 1,033.64) um
+     - 2.4 um
+
+The raster pins (``ras_valid``, ``ras_ready``, ``ras_last``,
+``ras_data[0]`` to ``ras_data[63]``) run down the west edge from below the
+west stack, at a pitch of 2.52 um on Metal3. Ring, clock, reset, scan and
+``test_mode`` pins are on the south edge west of the east stack, on Metal2 at
+4.8 um, in the order ``scan_in[0..8]``, ``scan_en``, ``test_mode``,
+``rst_core_n``, ``clk_core``, ``rst_ring_n``, ``clk_ring``,
+``ring_data_in``, ``ring_frame_in``, ``ring_data_out``, ``ring_frame_out``,
+``scan_out[0..8]``.
+
+Timing at the boundary
+======================
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the top's clock must arrive at ``clk_core`` with the block's insertion
+delay in view (about 2.0 ns at slow, see the clock report of the run
+records). Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
+ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
+asynchronous inputs into synchronizers, bounded to 8 ns.
+
+Using four slices
+=================
+
+- The ring is a daisy chain. After a ring reset each slice answers to
+  number 0, so the host first sends an enumerate frame with data 0; each
+  slice takes the number it sees and passes it on plus one.
+- A configuration takes effect through a broadcast commit with a target
+  frame. The target must be at least three frames after the FRAME_COUNT the
+  host read, and the next commit waits until that frame has started. A late
+  set is dropped in every slice and counted in LATE_COMMITS.
+- Column enable words are written once the core's readies are up; a core
+  reset drops one that waits.
+- The formatter requests all 16 blocks of each frame, and may repeat a block
+  only while no block's first row runs more than 726 rows ahead of the
+  lowest.
+- In the shift mode both clocks run at 40 ns with ``scan_en`` and
+  ``test_mode`` high and both resets held inactive. Eight chains of about 980
+  flops run on ``clk_core`` and one of about 610 on ``clk_ring``; the run
+  records give the exact lengths.
