@@ -75,13 +75,13 @@ $(BUILD)/5_place.odb: $(STAMPS)/detail
 
 # CLOCK TREE AND ROUTING
 $(STAMPS)/cts: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl flow/hold_share.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl $(FUNC_SDC))
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(BUILD)/6_cts.log)
 
 $(STAMPS)/groute: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/hold_share.tcl flow/report_brief.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/report_brief.tcl $(FUNC_SDC))
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute
 	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl,$(BUILD)/7_groute.log)
@@ -93,7 +93,7 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(LAYOUT_ENV) $(call layout,flow/detail_route.tcl,$(BUILD)/8_route.log)
 
 $(STAMPS)/final: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl flow/hold_share.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl $(FUNC_SDC))
 
 $(BUILD)/9_final.odb: $(STAMPS)/final
 	$(LAYOUT_ENV) $(call layout,flow/final.tcl,$(BUILD)/9_final.log)

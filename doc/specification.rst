@@ -454,8 +454,11 @@ cells, wires or grid, and the hand-off LEF shows the L.
   channel is N and the bank below it is MX.
 - The capture and bank registers of each bank sit in its channel. The
   aligner, the generator's loop and the output FIFO sit near the inside
-  corner, and the column enable bank lies against the lower leg near the
-  corner, pins facing the merge stage.
+  corner. The column enable bank lies in the lower leg a channel below the
+  west stack, pins facing up toward the merge stage. It leaves 330 to 380 um
+  between its east edge and the east stack, because the east stack's wires to
+  the corner pass there on Metal4.
+- No signal wire runs in the strips between the die edge and either stack.
 - Raster pins are on the west edge below the west stack. Formatter pins are
   on the notch's two inner edges, starting at the corner. Ring, clock, reset,
   scan and ``test_mode`` pins are on the south edge west of the east stack.

@@ -160,7 +160,6 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
 detailed_placement
 check_placement
-source [file dirname [info script]]/hold_share.tcl
 
 save_stage 6_cts
 report_clock_skew

@@ -26,6 +26,5 @@ dict for {corner scale} $rc_spread {
     read_spef -corner $corner $results/9_final_$corner.spef
 }
 
-source [file dirname [info script]]/hold_share.tcl
 report_clock_skew
 source [file dirname [info script]]/report.tcl

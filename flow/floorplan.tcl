@@ -126,8 +126,22 @@ set enables [lindex $enables 0]
 set enables_height [expr {double([[$enables getMaster] getHeight]) / $dbu}]
 set enables_width [expr {double([[$enables getMaster] getWidth]) / $dbu}]
 set west_bottom [lindex $west_y 3]
-set enables_x [expr {min($core_notch_x - $enables_width, $east_x - 2 * $halo - $enables_width)}]
-set enables_y [expr {$west_bottom - 2 * $halo - $enables_height}]
+
+# All that the east stack exchanges with the corner passes between this bank and the stack: 527 nets
+# crossed that way at global route with the bank under the corner, and 23 more ran past the east stack in
+# the strip along the die edge, which the router is now kept out of. Metal2 is left to the pins of the
+# cells placed in the way, so the way takes its width from Metal4 at the router's adjusted capacity, plus
+# both halos, and the bank moves west until the way is that wide.
+set east_traffic [expr {527 + 23}]          ;# nets, measured at global route
+set metal4_pitch 0.48
+set metal4_adjustment 0.15
+set way [expr {$east_traffic * $metal4_pitch / (1.0 - $metal4_adjustment) + 2 * $halo}]
+set enables_x [expr {min($core_notch_x, $east_x - $way) - $enables_width}]
+set enables_x [snap $enables_x $site_width -1]
+
+# Bank 6 overhangs the pin edge once the bank moves west. A full channel between them gives the bank's
+# registers rows beside their pins and the wires under the west stack room to pass.
+set enables_y [expr {$west_bottom - $channel - $enables_height}]
 place_macro -macro_name [$enables getName] -location [list $enables_x $enables_y] -orientation MX
 
 foreach inst [$block getInsts] {

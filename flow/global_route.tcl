@@ -21,6 +21,26 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_create $block $layer {*}$corners
 }
 
+# EDGE STRIPS
+# The 8 um between the die edge and each stack took the write data past the stacks with no room to
+# spare, so those strips are closed on every signal layer and that traffic uses the way past the column
+# enable bank instead.
+set die [$block getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set edge_gap [expr {round(20.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] - [$die xMin] < $edge_gap} {
+        set strip [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+    } elseif {[$die xMax] - [$box xMax] < $edge_gap} {
+        set strip [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+    } else continue
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+    }
+}
+
 # CAPACITY
 # Metal2 and Metal3 carry the memory pins and the pin escapes, so they keep the most room.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -47,7 +67,6 @@ global_route -end_incremental
 puts "REPORT antenna nets [check_antennas]"
 
 check_placement
-source [file dirname [info script]]/hold_share.tcl
 save_stage 7_groute
 
 estimate_parasitics -global_routing

@@ -4,3 +4,4 @@ place-1,detailed placement,0.63,0,-0.66,,,2035942,27767e5,ideal clocks; util of 
 route-1,sign-off,1.59,0,0.061,3293,0,2082906,,first routed GDS; structure failed on scan_out drivers; overflow is over the adjusted capacity with free tracks
 route-2,sign-off,1.56,0,0.042,3471,0,2084740,8c0ba33,SIGNOFF PASS with extra DRC rules; hold cells 1.53%; overflow is over the adjusted capacity with free tracks
 groute-1,global route (trial),1.51,0,0.05,124,0,,,column enable bank 200 um west and die-edge strips blocked; not in the flow
+route-3,sign-off,1.50,0,0.044,134,0,2082989,,SIGNOFF PASS; column enable bank 187 um west and a channel below the west stack; die-edge strips blocked; hold cells 1.46%; overflow is over the adjusted capacity with free tracks

@@ -2,16 +2,16 @@ name,figure,value
 exseq_slice,bench_cycles,15396
 exseq_slice,bench_frame_cycles,3072
 exseq_slice,bench_request_latency,8
-exseq_slice,cell_area_um2,833432
+exseq_slice,cell_area_um2,831681
 exseq_slice,core_area_um2,4.38752e+06
 exseq_slice,die_area_um2,4.4556e+06
 exseq_slice,excepted_endpoints,7066
 exseq_slice,exceptions,20
-exseq_slice,hold_slack_ns,0.042312
+exseq_slice,hold_slack_ns,0.043778
 exseq_slice,max_delays_ns,8
 exseq_slice,period_ns,8.474
-exseq_slice,power_mw,54.2775
-exseq_slice,setup_slack_ns,1.55678
+exseq_slice,power_mw,54.039
+exseq_slice,setup_slack_ns,1.50421
 exseq_slice,synth_cells,30324
 exseq_slice,timed_endpoints,41742
-exseq_slice,wire_length_um,3.18431e+06
+exseq_slice,wire_length_um,3.28373e+06

@@ -13,6 +13,11 @@ PLACED_UTILIZATION = 0.70          # most after scan, port buffers and repair
 HALO = 20.0                        # least space between a macro and a standard cell, um
 CHANNEL = (80.0, 120.0)            # pin edge to pin edge in a facing pair, um
 GRID = 0.005                       # manufacturing grid, um
+# The east stack's traffic to the inside corner passes between the column enable bank and the stack on
+# Metal4, which at the router's adjusted capacity needs about 310 um for the 550 nets measured there, plus
+# both halos. A wider way takes the bank's read data further from the merge stage, and at 400 um global
+# routing was already worse again.
+ENABLE_WAY = (330.0, 380.0)        # column enable bank's east edge to the east stack, um
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 CORE_CHAINS = 8
@@ -238,17 +243,22 @@ def check(design, sizes, directions, stage, flow_folder):
         for other, other_box in boxes.items():
             if other in macros and overlaps(lane, other_box) and lane[1] < lane[3]:
                 fail(f"the channel of {name} is closed toward the inside corner by {other}")
+    west_bottom = min((banks[name][1] for name in west), default=height)
+    east_left = min((banks[name][0] for name in east), default=width)
     for name, (master, orient) in macros.items():
         if master == ENABLE_BANK:
             box = boxes[name]
             if orient != "FS":
                 fail(f"{name} has orientation {orient}: its pins must face up toward the merge stage (MX)")
-            if box[3] > notch_y or notch_y - box[3] > 400.0 or abs(box[2] - notch_x) > 60.0:
-                fail(f"{name} is not in the lower leg beside the inside corner")
+            if box[3] > notch_y or notch_y - box[3] > 400.0 or box[2] > notch_x:
+                fail(f"{name} is not in the lower leg below the inside corner")
+            way = east_left - box[2]
+            if not ENABLE_WAY[0] <= way <= ENABLE_WAY[1]:
+                fail(f"{name} leaves {way:.1f} um to the east stack, not {ENABLE_WAY[0]:.0f} to {ENABLE_WAY[1]:.0f} um")
+            if not CHANNEL[0] <= west_bottom - box[3] <= CHANNEL[1]:
+                fail(f"{name} is {west_bottom - box[3]:.1f} um below the west stack, not a channel")
 
     # Pin sides and layers
-    west_bottom = min((banks[name][1] for name in west), default=height)
-    east_left = min((banks[name][0] for name in east), default=width)
     for name, (layer, x, y, special) in design["pins"].items():
         if special:
             if layer not in (None, "TopMetal1"):
