@@ -7,26 +7,37 @@ column that the tilted array sees, with per-phase dose blanking and per-block
 column enables. It is one flat block in IHP SG13G2 at 118 MHz, with nine
 SRAMs on an L-shaped outline. The specification is in `doc/`.
 
-![Placed layout](runs/place-1.png)
+![Routed layout, run route-3](runs/route-3.png)
 
-**Status: not signed off.** The design is placed; the clock tree, routing and
-the whole sign-off run are open. Every open item stands in `signoff/pending`
-or `tb/pending`.
+**Status: the A stepping signs off.** The whole sign-off run of route-3
+(commit d235b4b, RTL frozen at 775435c) ends in SIGNOFF PASS, with the
+kit's extra DRC rules, and the project's own checks pass on the same layout.
+The B stepping (hold uncertainty 60 ps, 0.8 ns transition) is an ECO on that
+database; its status is in `runs/` and `signoff/pending`.
 
 ## Targets
 
+Figures from sign-off are those of run route-3 unless marked.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells (estimate) | about 30,000 | 30,055 after synthesis | synth-1, faeff93 |
-| frame time | 3,072 to 3,136 cycles | 3,072 | bench workload, 11a5af1 |
-| block request to first word | 9 cycles at most | 8 | bench latency, 11a5af1 |
-| core clock at slow, 1.08 V, 125 C | 8.474 ns | +0.63 ns setup slack, ideal clocks | place-1, 27767e5 |
-| hold, fast and slow | 0.04 ns uncertainty | -0.27 / -0.66 ns before the clock tree | place-1, 27767e5 |
-| starting utilization | 52% | 52.0% at the floorplan | place-1, 27767e5 |
-| maximum transition | 1.2 ns | not yet measured | |
-| hold buffers | under 8% of cell area | not yet measured | |
-| static IR drop | 3% per rail | not yet measured | |
-| RTL line and branch coverage | 90% | 100% and 99.7% | bench, 11a5af1 |
+| cells (estimate) | about 30,000 | 30,324 after synthesis | route-3, 775435c |
+| frame time | 3,072 to 3,136 cycles | 3,072 | bench workload, 775435c |
+| block request to first word | 9 cycles at most | 8 | bench latency, 775435c |
+| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.504 ns worst setup slack | route-3, d235b4b |
+| setup at typical and fast | met | +3.00 / +3.35 ns | route-3, d235b4b |
+| hold at slow / typical / fast, 40 ps uncertainty | met | +0.20 / +0.10 / +0.044 ns | route-3, d235b4b |
+| port budgets (raster 4.2, formatter 3.0, ring 22 ns) | met | met (sdc, slack and clocks checks) | route-3, d235b4b |
+| maximum transition on core nets | 1.2 ns | met (electrical check) | route-3, d235b4b |
+| hold buffers | under 8% of cell area | 1.46% (860 cells) | route-3, d235b4b |
+| starting utilization of the L | 52% | 52.0% at the floorplan | route-3, d235b4b |
+| static IR drop per rail | 3% | 0.08% at 54.0 mW, fed over the TopMetal1 pins | route-3, d235b4b |
+| router violations, DRC, LVS | none | 0, 0, clean | route-3, d235b4b |
+| RTL line and branch coverage | 90% | 100% and 99.7% | bench, 775435c |
+| mutants caught, all and control | 85% and 70% | 90% and 95% | bench, 775435c |
+
+The sign-off command's own utilisation figure (47.5%) counts the notch in
+the core area; the L's utilization is the project's floorplan check.
 
 ## Use
 
@@ -37,8 +48,11 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off front end (lock, design, bench, coverage, mutants), the
 flow through global placement with its checks and the equivalence proof of
 the placed netlist, and the early sign-off on the placed layout. Other
-targets: `make synth`, `make floorplan`, `make place`. A stage runs again only
-when the content of its inputs changes. `build/` may be a link to a cache
+targets: `make synth`, `make floorplan`, `make place`, `make route`,
+`make views` (hand-off views), `make checks` (the project's own checks on the
+final layout) and `make signoff`, which rebuilds what changed, runs the
+sign-off command and then the project's checks. A stage runs again only when
+the content of its inputs changes. `build/` may be a link to a cache
 folder; it is never committed.
 
 ## Tools
@@ -61,6 +75,6 @@ folder; it is never committed.
 | `flow/` | layout stages in OpenROAD Tcl |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | floorplan check and CI sequence |
-| `doc/` | specification, interface, design review |
+| `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival), CI sequence |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
