@@ -185,4 +185,5 @@ ci:
 .PHONY: signoff
 signoff: views
 	signoff run signoff/exseq_slice.toml -j $(THREADS)
+	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
 	$(MAKE) checks
