@@ -1,5 +1,6 @@
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
@@ -180,10 +181,14 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed, up to the hand-off views, then runs the sign-off command
-# and the project's own checks on the final layout.
-.PHONY: signoff
-signoff: views
+# Rebuilds every stage whose inputs changed, up to the hand-off views of both steppings, then runs
+# the sign-off command and the project's own checks on each final layout, A first.
+.PHONY: signoff signoff-a
+signoff: signoff-a
+	$(MAKE) --no-print-directory signoff-b
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_B)/9_final.v CHECKS=$(ECO_B)/checks
+
+signoff-a: views
 	signoff run signoff/exseq_slice.toml -j $(THREADS)
 	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
-	$(MAKE) checks
+	$(MAKE) --no-print-directory checks

@@ -15,3 +15,20 @@ exseq_slice,setup_slack_ns,1.50421
 exseq_slice,synth_cells,30324
 exseq_slice,timed_endpoints,41742
 exseq_slice,wire_length_um,3.28373e+06
+exseq_slice_b,bench_cycles,15396
+exseq_slice_b,bench_frame_cycles,3072
+exseq_slice_b,bench_request_latency,8
+exseq_slice_b,cell_area_um2,833171
+exseq_slice_b,core_area_um2,4.38752e+06
+exseq_slice_b,die_area_um2,4.4556e+06
+exseq_slice_b,excepted_endpoints,7066
+exseq_slice_b,exceptions,20
+exseq_slice_b,hold_slack_ns,0.055209
+exseq_slice_b,max_delays_ns,8
+exseq_slice_b,moved_share,0.000534863
+exseq_slice_b,period_ns,8.474
+exseq_slice_b,power_mw,54.071
+exseq_slice_b,setup_slack_ns,1.52807
+exseq_slice_b,synth_cells,30324
+exseq_slice_b,timed_endpoints,41742
+exseq_slice_b,wire_length_um,3.28231e+06
