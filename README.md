@@ -9,11 +9,13 @@ SRAMs on an L-shaped outline. The specification is in `doc/`.
 
 ![Routed layout, run route-3](runs/route-3.png)
 
-**Status: the A stepping signs off.** The whole sign-off run of route-3
-(commit d235b4b, RTL frozen at 775435c) ends in SIGNOFF PASS, with the
-kit's extra DRC rules, and the project's own checks pass on the same layout.
-The B stepping (hold uncertainty 60 ps, 0.8 ns transition) is an ECO on that
-database; its status is in `runs/` and `signoff/pending`.
+**Status: both steppings sign off.** The whole sign-off run of the A
+stepping (run route-3, commit d235b4b, RTL frozen at 775435c) and that of
+the B stepping (run eco-b-1, commit d34505a, an ECO script on the routed A
+database) each end in SIGNOFF PASS, with the kit's extra DRC rules, and the
+project's own checks pass on both layouts. They were run stage by stage as
+the flow was built, not yet as one `make signoff` from a clean checkout;
+nothing is open in `signoff/pending` or `tb/pending`.
 
 ## Targets
 
@@ -36,6 +38,21 @@ Figures from sign-off are those of run route-3 unless marked.
 | RTL line and branch coverage | 90% | 100% and 99.7% | bench, 775435c |
 | mutants caught, all and control | 85% and 70% | 90% and 95% | bench, 775435c |
 
+B stepping targets, from run eco-b-1 (commit d34505a):
+
+| target | specification | measured |
+|---|---|---|
+| hold with 60 ps uncertainty, fast / slow | met | +0.055 / +0.224 ns |
+| maximum transition on core nets | 0.8 ns | 0.65 ns worst (0 pins over 0.8) |
+| setup at slow | met | +1.53 ns |
+| hold buffers | under 8% of cell area | 1.57% (986 cells) |
+| cells moved | at most 3% | 22 of 40,952 (0.054%) |
+| equivalence to the frozen RTL | proved | proved (equivalence job and sign-off's rtl check) |
+
+The 0.8 ns limit binds through the B stepping's constraints, which the
+sign-off's electrical check reads: the locked limits file already sets the
+transition key, and an included file can't set it again.
+
 The sign-off command's own utilisation figure (47.5%) counts the notch in
 the core area; the L's utilization is the project's floorplan check.
 
@@ -50,8 +67,9 @@ flow through global placement with its checks and the equivalence proof of
 the placed netlist, and the early sign-off on the placed layout. Other
 targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make views` (hand-off views), `make checks` (the project's own checks on the
-final layout) and `make signoff`, which rebuilds what changed, runs the
-sign-off command and then the project's checks. A stage runs again only when
+final layout), `make eco-b` and `make views-b` (the B stepping), and
+`make signoff`, which rebuilds what changed in both steppings, runs the
+sign-off command on each and then the project's checks. A stage runs again only when
 the content of its inputs changes. `build/` may be a link to a cache
 folder; it is never committed.
 
@@ -74,7 +92,8 @@ folder; it is never committed.
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | layout stages in OpenROAD Tcl |
 | `tools/` | tool command lines, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both steppings, locked limits |
+| `eco/` | the B stepping's ECO script and its make rules |
 | `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival), CI sequence |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
