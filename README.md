@@ -13,9 +13,11 @@ SRAMs on an L-shaped outline. The specification is in `doc/`.
 stepping (run route-3, commit d235b4b, RTL frozen at 775435c) and that of
 the B stepping (run eco-b-1, commit d34505a, an ECO script on the routed A
 database) each end in SIGNOFF PASS, with the kit's extra DRC rules, and the
-project's own checks pass on both layouts. They were run stage by stage as
-the flow was built, not yet as one `make signoff` from a clean checkout;
-nothing is open in `signoff/pending` or `tb/pending`.
+project's own checks pass on both layouts. `make signoff` in a fresh clone
+with no build folder (run clean-1) rebuilt the A stepping and signed it off
+again with the same figures; its B part, about 40 more minutes, has not yet
+run to the end from a clean checkout. Nothing is open in `signoff/pending` or
+`tb/pending`.
 
 ## Targets
 
