@@ -76,3 +76,7 @@ max = 3136
 [[goal]]
 figure = "bench_max_request_latency"   # block request to first mirror word, no write contention
 max = 9
+
+[[goal]]
+figure = "die_area_um2"            # frozen L outline's bounding box, 2,370 x 1,880 um, at 52% starting utilization
+max = 4455600
