@@ -8,7 +8,8 @@ through it and reported the faults below, each with its failing case. A
 second reading of the plan added S1 to S4. The specification's own changes
 (row offsets per configuration instead of a row position accumulator, the
 configuration transfers and commits) had the same kind of review, which
-found C1 to C9. The specification carries every fix, and each row names the
+found C1 to C9. A review of what had landed, after the RTL freeze, found F1
+to F3. The specification carries every fix, and each row names the
 bench run or flow run that covers it, or says that none does.
 
 .. list-table::
@@ -201,3 +202,29 @@ bench run or flow run that covers it, or says that none does.
      - low
      - the clear wins; "reached" means equal or above
      - bench runs contexts (clear while every counter is non-zero) and dose
+   * - F1
+     - Row numbers wrap at 4,096 after about 512 frames at SCROLL 8, so
+       every real exposure crosses the wrap, some of them during a raster
+       stall or a repeated block, and no bench run reached it.
+     - high
+     - none needed in the design; a bench run crosses the wrap
+     - bench run wrap (see C7)
+   * - F2
+     - The raster writer's bad-row flags (776) are looked up with a 10-bit
+       slot, and the output FIFO's 11 entries with a 4-bit pointer. States
+       that read past either end give x, and the equivalence proofs passed
+       only with the reference's x taken as any value, so a netlist that
+       differed in those states would still have passed.
+     - medium
+     - the lookup slot and the read index are held inside their arrays,
+       with no added storage; the equivalence jobs no longer let the
+       reference's x stand for any value
+     - equivalence proofs of the placed A netlist and the B stepping's
+       final netlist, with the stricter x setting
+   * - F3
+     - The block did not check metal density, the SRAMs' insides, the IR
+       drop from the chip's feed points or crosstalk on its clock nets, and
+       the integration notes did not say so in one place.
+     - low
+     - integration notes, section What the chip must check
+     - none; a note for chip integration

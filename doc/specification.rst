@@ -490,6 +490,11 @@ The RTL was frozen at commit ``775435c``, with this outline:
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
+One change followed the freeze, for finding F2 of the design review. The raster
+writer's bad-flag lookup and the output FIFO's read index are held inside
+their arrays, so that no state reads past an array's end. The change adds no
+storage and leaves the function at the ports and the outline as they were.
+
 Budgets
 =======
 

@@ -33,7 +33,10 @@ module exseq_output_fifo (
     wire        empty = (count == 4'd0);
     wire        load  = ~empty & (~fmt_valid | fmt_ready);
 
-    wire [78:0] head  = entry[read_pointer];
+    // The pointers never pass the last entry, but the index is held in range
+    // so that the states beyond it read a defined entry.
+    wire [3:0]  read_index = (read_pointer < DEPTH) ? read_pointer : 4'd0;
+    wire [78:0] head  = entry[read_index];
 
     always @(posedge clk) begin
         if (write_valid) begin

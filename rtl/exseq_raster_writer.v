@@ -207,14 +207,20 @@ module exseq_raster_writer (
         end
     end
 
+    // Slots past the last row read as good, so that no lookup leaves the flags.
+    wire        slot_a_valid = (lookup_slot_a <= 10'd775);
+    wire        slot_b_valid = (lookup_slot_b <= 10'd775);
+    wire [9:0]  slot_a       = slot_a_valid ? lookup_slot_a : 10'd0;
+    wire [9:0]  slot_b       = slot_b_valid ? lookup_slot_b : 10'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bad_a             <= 1'b0;
             bad_b             <= 1'b0;
             count_dropped_row <= 1'b0;
         end else begin
-            bad_a             <= bad_flags[lookup_slot_a];
-            bad_b             <= bad_flags[lookup_slot_b];
+            bad_a             <= slot_a_valid & bad_flags[slot_a];
+            bad_b             <= slot_b_valid & bad_flags[slot_b];
             count_dropped_row <= row_end & row_bad;
         end
     end
