@@ -92,6 +92,27 @@ delay in view (a mean of 1.92 ns in run route-3). Raster ports have 4.2 ns outsi
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
 asynchronous inputs into synchronizers, bounded to 8 ns.
 
+What the chip must check
+========================
+
+The block's sign-off leaves the following to the chip. Each item below was
+not checked in the block, or rests on an assumption about the chip.
+
+- Metal density. The block has no metal fill, and its sign-off did not run
+  the kit's density rules. The chip fills the block's area with its own fill
+  and checks density over the whole die.
+- The SRAMs' insides. Both DRC and LVS take the nine SRAMs as black boxes
+  drawn by the kit, so only their pins and the wiring to them were checked.
+- The IR-drop feed. The block's static drop was analysed with every
+  TopMetal1 strap taken as a source, because the chip's bumps and feed
+  points were not known. The figure above is the block's share. The chip
+  analyses the drop from its real feed points through to the block's straps
+  and adds the two.
+- Clock nets. The clock tree is routed on the default rule, with the same
+  width and spacing as signal nets and no shielding. Crosstalk was not
+  analysed, on the clocks or on any other net. The chip's timing with
+  crosstalk, if it runs one, must include the block's nets.
+
 Using four slices
 =================
 
