@@ -182,13 +182,19 @@ ci:
 
 # SIGN-OFF
 # Rebuilds every stage whose inputs changed, up to the hand-off views of both steppings, then runs
-# the sign-off command and the project's own checks on each final layout, A first.
-.PHONY: signoff signoff-a
+# the sign-off command and the project's own checks on each final layout, A first. A release judges
+# both with the release bars, under which nothing may be open.
+.PHONY: signoff signoff-a release
+SIGNOFF_FLAGS ?=
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff: signoff-a
 	$(MAKE) --no-print-directory signoff-b
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_B)/9_final.v CHECKS=$(ECO_B)/checks
 
 signoff-a: views
-	signoff run signoff/exseq_slice.toml -j $(THREADS)
+	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
 	$(MAKE) --no-print-directory checks

@@ -104,5 +104,5 @@ $(ECO_B)/equiv/passed: $(ECO_STAMPS)/equiv
 # The B stepping's own configuration, then the project's checks of hold share and clock arrival on
 # its layout.
 signoff-b: views-b equiv-b
-	signoff run signoff/exseq_slice_b.toml -D build=$(ECO_B) -j $(THREADS)
+	signoff run signoff/exseq_slice_b.toml -D build=$(ECO_B) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory hold-share clock-report CHECK_FLOW=$(ECO_B) CHECKS=$(ECO_B)/checks CLOCK_SDC=$(ECO_FUNC_SDC)
