@@ -9,10 +9,11 @@ interface specification.
 Hand-off views
 ==============
 
-``make views`` builds every view of the A stepping into
-``build/flow/handoff/``. The B stepping's views come from the ECO's own
-build. Nothing in either folder is committed: both rebuild from the
-repository.
+Both steppings are handed over. ``make views`` builds the A stepping's views
+into ``build/flow/handoff/``, and ``make views-b`` builds the B stepping's
+into ``build/eco_b/handoff/``, from the ECO on the routed A database. The
+file names are the same in both folders. Nothing in either folder is
+committed, because both rebuild from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +26,20 @@ repository.
      - ``exseq_slice.lef``, the L outline with the notch open
    * - timing
      - ``exseq_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``, each written in
-       a session of its own
+       a session with only its own corner loaded, from constraints without
+       the port drivers
    * - netlist
      - ``exseq_slice.v``, without fill cells
    * - parasitics
      - ``exseq_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
    * - constraints
-     - ``exseq_slice_func.sdc`` and ``exseq_slice_shift.sdc``
+     - ``exseq_slice_func.sdc`` and ``exseq_slice_shift.sdc``, with the B
+       stepping's 60 ps hold uncertainty and 0.8 ns transition limit in its
+       own folder
+
+The B stepping keeps the A stepping's outline, pins, pin order, grid and
+clock tree, so the abstract and the pin order below serve both. Its timing
+views and parasitics differ by the ECO's hold buffers and resized cells.
 
 Outline, supplies and layers
 ============================
