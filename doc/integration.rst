@@ -38,8 +38,10 @@ committed, because both rebuild from the repository.
        own folder
 
 The B stepping keeps the A stepping's outline, pins, pin order, grid and
-clock tree, so the abstract and the pin order below serve both. Its timing
-views and parasitics differ by the ECO's hold buffers and resized cells.
+clock tree, so the pin order below serves both. Its timing views,
+parasitics and the antenna figures of a few pins in its abstract differ by
+the ECO's hold buffers and resized cells, so each stepping's own views must
+be used.
 
 Outline, supplies and layers
 ============================
