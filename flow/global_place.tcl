@@ -14,6 +14,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # PORT BUFFERS AND SECOND PLACEMENT
 buffer_ports
+hold_port_nets
 global_placement -incremental -timing_driven -density 0.6
 
 save_stage 4_global
@@ -23,6 +24,9 @@ source [file dirname [info script]]/report.tcl
 
 # The equivalence check compares a copy without the scan outputs, which the RTL ties low.
 foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+    if {[string match {scan_out*} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
+        odb::dbBTerm_destroy $bterm
+    }
 }
 write_verilog $results/4_global_functional.v

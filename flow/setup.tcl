@@ -70,6 +70,26 @@ proc read_constraints {} {
     set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
 }
 
+# PORT NETS
+# Each data port meets one buffer and nothing else, which the chip's timing views assume. Repairs
+# after the tree were seen to move loads onto a port's own net, so these nets are held from the
+# port buffers on. Clock ports are left free for the tree.
+proc hold_port_nets {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "PORT NETS held: $held"
+}
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb
