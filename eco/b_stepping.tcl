@@ -210,6 +210,9 @@ source [file dirname [info script]]/../flow/report.tcl
 
 # The equivalence check compares a copy without the scan outputs, which the RTL ties low.
 foreach bterm [$block getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+    if {[string match {scan_out*} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
+        odb::dbBTerm_destroy $bterm
+    }
 }
 write_verilog -remove_cells $fillers $results/9_final_functional.v
