@@ -31,7 +31,7 @@
     "files": ["tb/exseq_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -43,7 +43,8 @@
       "+test=contexts",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,8 +187,13 @@ bench run or flow run that covers it, or says that none does.
        becomes the minimum and stops the writer.
      - medium
      - row numbers modulo 4,096 with modular compares, slots counted apart
-     - no bench run reaches the wrap (about 500 frames); argued in the
-       specification, section Window
+     - bench run wrap: SCROLL 8 from reset for 516 frames, so that rows
+       pass 4,096 in frame 417 and every block's first row has wrapped by
+       frame 512. The raster stops at row 4,095, so block 15 of frame 417
+       waits on the window for the first rows past the wrap, and block 15
+       is requested twice in frame 418. Frames 415 to 419 are scored word by
+       word, and every word of the run is checked by word count and a
+       running signature, which the model also computes, at 34 checkpoints.
    * - C8
      - Enable words written while the core is in reset or filling have no
        stated outcome.

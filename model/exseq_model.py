@@ -85,6 +85,21 @@ class Word:
         return (self.last << 78) | (self.block << 74) | (self.row << 64) | self.data
 
 
+# RUNNING SIGNATURE
+SIGN_MULTIPLIER = 0x9E3779B97F4A7C15
+
+
+def sign_word(signature, word):
+    """Signature after one more output word: its data, then its tags (row, block and last).
+
+    Each step is a bijection of the signature, so a single wrong word always changes it.
+    """
+    for lane in (word.data, word.packed() >> 64):
+        product = ((signature ^ lane) * SIGN_MULTIPLIER) & WORD_MASK
+        signature = product ^ (product >> 32)
+    return signature
+
+
 def frame_bits(command, slice_number, address, data):
     return (command << 44) | (slice_number << 40) | (address << 32) | (data & 0xFFFFFFFF)
 

@@ -10,7 +10,7 @@ from exseq_model import (  # noqa: E402
     BLANKED_WORDS, BROADCAST, COMMIT, COMMIT_TARGET, CONTROL, COLUMN_ORIGIN, COLUMN_TILT,
     DROPPED_ROWS, EMPTY, ENABLE_ADDRESS, ENABLE_HIGH, ENABLE_LOW, ENUMERATE, EXPOSURE_COUNT,
     FRAME_COUNT, LATE_COMMITS, PASS_WORDS, PHASES, READ, ROW_ORIGIN, ROW_TILT, SCROLL, SCROLL_LIMIT,
-    SLICE_ID, STAGED, TRANSFER, WINDOW_SLOTS, WORD_MASK, WRITE, Configuration, Slice, frame_bits,
+    SLICE_ID, STAGED, TRANSFER, WINDOW_SLOTS, WORD_MASK, WRITE, Configuration, Slice, frame_bits, sign_word,
 )
 
 HEADER_MAGIC = 0x5E51
@@ -36,6 +36,8 @@ OP_REQ_MODE = 15
 OP_WAIT_RING_BIT = 16
 OP_ENABLE_BUSY = 17
 OP_MEASURE = 18
+OP_SIGNED = 19
+OP_SIGN_CHECK = 20
 
 # formatter, raster and request modes
 FMT_ALWAYS = 0
@@ -59,6 +61,9 @@ ENABLE_SETTLE = 20
 SWEEP_TRIALS = 21
 CORE_PERIOD_NS = 8.474
 RING_PERIOD_NS = 50.0
+ROW_NUMBERS = 4096
+WRAP_FRAME = 417
+WRAP_LAST_FRAME = 516
 
 
 def splitmix(value):
@@ -95,6 +100,10 @@ class Case:
         self.previous = (WINDOW_SLOTS - 1, False)
         self.ring_cycles = 0
         self.core_cycles = 0
+        self.signature = 0
+        self.signed_ahead = 0
+        self.signed_behind = 0
+        self.rows_generated = False
 
     # SCRIPT
     def op(self, code, a=0, b=0, c=0, d=0):
@@ -159,7 +168,13 @@ class Case:
         self.op(OP_WAIT_RAS, self.epoch_row + count)
 
     # BLOCK PASSES
+    @property
+    def pass_count(self):
+        return self.signed_ahead + len(self.requests) + self.signed_behind
+
     def _request(self, block, gap, words_list, rows_needed, contiguous=False):
+        if self.signed_behind:
+            raise ValueError("listed passes must come before the signed passes behind them")
         entry = {
             "block": block,
             "flag": self.gates.pop(block, 0),
@@ -167,7 +182,7 @@ class Case:
             "rows_needed": rows_needed,
             "limit_previous": self.previous[0],
             "previous_raises": self.previous[1],
-            "epoch_first": len(self.requests) == self.epoch_request,
+            "epoch_first": self.pass_count == self.epoch_request,
             "contiguous": contiguous,
         }
         self.requests.append(entry)
@@ -176,6 +191,11 @@ class Case:
         start = len(self.expect)
         for words in words_list:
             self.expect.extend(word.packed() for word in words)
+        if len(words_list) == 1 and self.signature is not None:
+            for word in words_list[0]:
+                self.signature = sign_word(self.signature, word)
+        else:
+            self.signature = None
         flags = 1 if self.epoch_segment else 0
         self.epoch_segment = False
         self.segments.append((start, PASS_WORDS, len(words_list), flags))
@@ -193,11 +213,11 @@ class Case:
             if held and late_rows:
                 # The rows follow the request by more than a pass, so the pass has to
                 # wait for them rather than read their slots early.
-                self.op(OP_REQ_RUN, len(self.requests))
+                self.op(OP_REQ_RUN, self.pass_count)
                 self.op(OP_WAIT_REQ)
                 self.wait_core(300)
                 self.op(OP_RAS_RUN, len(self.rows))
-        self.op(OP_REQ_RUN, len(self.requests))
+        self.op(OP_REQ_RUN, self.pass_count)
 
     def alternative_pass(self, block, branches):
         """One pass whose outcome may follow any of the given model branches."""
@@ -213,7 +233,7 @@ class Case:
         self.model = branches[0]
         self._request(block, 0, words_list, rows_needed)
         self.previous = (limit, self.model.core.writer_limit() > limit)
-        self.op(OP_REQ_RUN, len(self.requests))
+        self.op(OP_REQ_RUN, self.pass_count)
 
     def after_started(self, block):
         if block in self.last_pass:
@@ -223,9 +243,40 @@ class Case:
         if block in self.last_pass:
             self.wait_words(self.request_logical[self.last_pass[block]] + PASS_WORDS)
 
+    def signed_frames(self, count, every=16):
+        """Whole frames in block order, which the testbench requests itself and checks by signature."""
+        core = self.model.core
+        for _ in range(count):
+            for block in range(16):
+                self.ensure_rows(core.first_row[block] + 50, release=False)
+                # The requests are released after any commit has settled, so they need no gate.
+                self.gates.pop(block, None)
+                limit = core.writer_limit()
+                for word in core.block_pass(block):
+                    self.signature = sign_word(self.signature, word)
+                self.previous = (limit, core.writer_limit() > limit)
+                self.logical += PASS_WORDS
+                self.epoch_segment = False
+                if self.requests:
+                    self.signed_behind += 1
+                else:
+                    self.signed_ahead += 1
+            if core.frame_count % every == 0:
+                self.sign_check()
+        self.op(OP_RAS_RUN, len(self.rows))
+        self.op(OP_REQ_RUN, self.pass_count)
+
+    def sign_check(self):
+        if self.signature is None:
+            raise ValueError("no signature after a pass with alternative outcomes or a core reset")
+        if self.script and self.script[-1][0] == OP_SIGN_CHECK and self.script[-1][2] == self.logical:
+            return
+        self.op(OP_SIGN_CHECK, self.model.core.frame_count, self.logical, self.signature >> 32,
+                self.signature & 0xFFFFFFFF)
+
     def measure_frames(self):
         self.flags |= RUN_FRAMES
-        self.op(OP_MEASURE, len(self.requests))
+        self.op(OP_MEASURE, self.pass_count)
 
     def quiesce(self):
         self.wait_words(self.logical)
@@ -305,6 +356,9 @@ class Case:
             self.wait_words(at_word)
         if pulse_ps >= 1 << 24:
             raise ValueError("core reset pulse too long for the script field")
+        if self.pass_count != len(self.requests):
+            raise ValueError("a core reset among signed passes is not supported")
+        self.signature = None
         self.op(OP_CORE_RESET, pulse_ps, len(self.rows),
                 (len(self.requests) << 16) | len(self.segments), delay_ps)
         self.model.core_reset()
@@ -335,25 +389,36 @@ class Case:
 
     # OUTPUT
     def end(self):
+        if self.pass_count != len(self.requests) or self.rows_generated:
+            self.script.insert(0, (OP_SIGNED, self.signed_ahead, self.signed_behind, self.seed_base << 16, 0))
         self.op(OP_END)
 
     def timeout_units(self):
         beats = sum(beats + 1 + gap for _, beats, gap in self.rows)
-        passes = len(self.requests) * (PASS_WORDS + 40)
+        passes = self.pass_count * (PASS_WORDS + 40)
         core_ns = (beats + passes + self.core_cycles) * CORE_PERIOD_NS
         ring_ns = (len(self.ring) * 110 + self.ring_cycles + 200) * RING_PERIOD_NS
         total_us = 3 * (core_ns + ring_ns) / 1000 + 400
         return int(total_us // 10) + 1
 
+    def listed_rows(self):
+        if not self.rows_generated:
+            return self.rows
+        for index, row in enumerate(self.rows):
+            if row != ((self.seed_base << 16) + index, 5, 0):
+                raise ValueError(f"row {index} differs from the rows that the testbench generates")
+        return []
+
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
-        header = ((HEADER_MAGIC << 112) | (len(self.script) << 96) | (len(self.rows) << 80)
+        rows = self.listed_rows()
+        header = ((HEADER_MAGIC << 112) | (len(self.script) << 96) | (len(rows) << 80)
                   | (len(self.requests) << 64) | (len(self.ring) << 48) | (len(self.segments) << 32)
                   | (min(self.timeout_units(), 0xFFFF) << 16) | self.flags)
         lines = [STIM_HEADER, f"{header:032x}"]
         for code, a, b, c, d in self.script:
             lines.append(f"{(code << 120) | ((a & 0xFFFFFF) << 96) | ((b & 0xFFFFFFFF) << 64) | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF):032x}")
-        for seed, beats, gap in self.rows:
+        for seed, beats, gap in rows:
             lines.append(f"{(seed << 96) | (beats << 88) | (gap << 56):032x}")
         for entry in self.requests:
             value = (entry["block"] | (entry["flag"] << 8) | (entry["gap"] << 16)
@@ -825,6 +890,43 @@ def case_ring(phases):
     return case
 
 
+# Row numbers are kept modulo 4,096 (design review C7), and at the largest scroll the rows
+# reach the wrap from reset after about 415 frames. Every word of the run is signed. The
+# raster stops at row 4,095, so that block 15 of frame 417, the first pass to read past the
+# wrap, waits on the window for its rows. The frames around it are scored word by word, with
+# block 15 requested twice in frame 418, and the run goes on until the first row of every
+# block has wrapped too (block 0 in frame 512).
+def case_wrap(phases):
+    case = Case("wrap", 11, phases)
+    case.rows_generated = True
+    case.fmt_mode(FMT_ALWAYS)
+    case.ras_mode(RAS_FULL)
+    case.add_rows(ROW_NUMBERS)
+    case.stage(TILTED)
+    case.commit(1)
+    case.signed_frames(WRAP_FRAME - 3)
+    case.sign_check()
+
+    # scored frames
+    case.passes(range(16))
+    case.passes(range(16))
+    case.passes(range(15))
+    if (case.model.core.frame_count != WRAP_FRAME or case.model.core.first_row[15] + 49 < ROW_NUMBERS
+            or len(case.rows) != ROW_NUMBERS):
+        raise ValueError("block 15 of the wrap frame no longer makes the first read past the wrap")
+    case.passes([15], late_rows=True)
+    case.passes(list(range(16)) + [15])
+    case.passes(range(16))
+    case.sign_check()
+
+    case.signed_frames(WRAP_LAST_FRAME - case.model.core.frame_count)
+    if min(case.model.core.first_row) < ROW_NUMBERS:
+        raise ValueError("the run ends before every block's first row has wrapped")
+    case.sign_check()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -836,6 +938,7 @@ CASES = {
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "ring": case_ring,
+    "wrap": case_wrap,
 }
 
 

@@ -22,6 +22,8 @@ module exseq_slice_tb;
   localparam int OP_WAIT_RING_BIT = 16;
   localparam int OP_ENABLE_BUSY = 17;
   localparam int OP_MEASURE = 18;
+  localparam int OP_SIGNED = 19;
+  localparam int OP_SIGN_CHECK = 20;
 
   localparam int FMT_ALWAYS = 0;
   localparam int FMT_RANDOM = 1;
@@ -37,7 +39,7 @@ module exseq_slice_tb;
 
   localparam int STIM_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 32768;
-  localparam int MAX_REQUESTS = 1024;
+  localparam int MAX_REQUESTS = 16384;
   localparam int PASS_WORDS = 192;
   localparam int LATENCY_LIMIT = 8;
   localparam int RESET_QUIET_EDGES = 64;
@@ -48,6 +50,7 @@ module exseq_slice_tb;
   localparam int SWEEP_BRACKET = 2;
   localparam int SWEEP_HALVINGS = 10;
   localparam longint SWEEP_LATE_PS = 800000;
+  localparam logic [63:0] SIGN_MULTIPLIER = 64'h9E37_79B9_7F4A_7C15;
 
   // CLOCKS AND RESETS
   real core_period_ns;
@@ -131,6 +134,13 @@ module exseq_slice_tb;
   int rows_base, requests_base, ring_base, segments_base;
   longint timeout_ns;
   bit loaded = 1'b0;
+
+  // Passes ahead of the listed requests and behind them are requested in block order and
+  // checked by signature alone, and rows past the listed ones are good rows from row_seed.
+  int signed_ahead = 0;
+  int signed_behind = 0;
+  int pass_total;
+  logic [31:0] row_seed = '0;
 
   // ERRORS
   int errors = 0;
@@ -227,6 +237,12 @@ module exseq_slice_tb;
   logic [15:0] alive;
   bit  segment_failed = 1'b0;
   int  words_seen = 0;
+  int  frames_out = 0;
+  logic [63:0] signature = '0;
+  int  check_frame [$];
+  int  check_words [$];
+  logic [63:0] check_value [$];
+  int  checks_passed = 0;
   bit  holding = 1'b0;
   logic [78:0] held_word;
   bit  fresh_word = 1'b1;
@@ -320,6 +336,7 @@ module exseq_slice_tb;
       late[i] = 1'b0;
     end
     alive = segment_alternatives(0) == 0 ? 16'h0 : (16'hFFFF >> (16 - segment_alternatives(0)));
+    pass_total = n_segments;
     $display("case %s: %0d script steps, %0d rows, %0d passes, %0d ring runs", test_name,
              n_script, n_rows, n_requests, n_ring);
     loaded = 1'b1;
@@ -334,6 +351,24 @@ module exseq_slice_tb;
     $display("BENCH FAIL");
     $finish;
   end
+
+  function automatic bit listed(input int index);
+    return index >= signed_ahead && index < signed_ahead + n_requests;
+  endfunction
+
+  function automatic logic [127:0] request_entry(input int index);
+    int frame_pass;
+    if (listed(index))
+      return stim[requests_base + index - signed_ahead];
+    frame_pass = index < signed_ahead ? index : index - signed_ahead - n_requests;
+    return {124'd0, 4'(frame_pass % 16)};
+  endfunction
+
+  function automatic logic [127:0] row_entry(input int index);
+    if (index < n_rows)
+      return stim[rows_base + index];
+    return {row_seed + 32'(index), 8'd5, 88'd0};
+  endfunction
 
   function automatic int segment_alternatives(input int index);
     return int'(stim[segments_base + index][63:56]);
@@ -358,7 +393,7 @@ module exseq_slice_tb;
   function automatic bit latency_applies(input int index, input longint edge_number);
     logic [127:0] entry;
     int rows_needed, limit_previous;
-    entry = stim[requests_base + index];
+    entry = request_entry(index);
     rows_needed = int'(entry[63:48]);
     limit_previous = int'(entry[79:64]);
     if (last_beat_edge >= edge_number - 100)
@@ -419,8 +454,10 @@ module exseq_slice_tb;
         latency_queue.delete();
         segment = jump_segment;
         position = 0;
+        frames_out = 0;
         segment_failed = 1'b0;
-        alive = 16'hFFFF >> (16 - segment_alternatives(segment));
+        if (listed(segment))
+          alive = 16'hFFFF >> (16 - segment_alternatives(segment - signed_ahead));
         holding = 1'b0;
         backlog = 1'b0;
         ras_valid <= 1'b0;
@@ -459,14 +496,14 @@ module exseq_slice_tb;
         // next raster beat
         if (!ras_presenting) begin
           if (ras_row < ras_limit && !ras_gap_taken && ras_beat == 0) begin
-            ras_idle += int'(stim[rows_base + ras_row][87:56]);
+            ras_idle += int'(row_entry(ras_row)[87:56]);
             ras_gap_taken = 1'b1;
           end
           if (ras_idle > 0) begin
             ras_idle--;
             ras_valid <= 1'b0;
           end else if (ras_row < ras_limit) begin
-            entry = stim[rows_base + ras_row];
+            entry = row_entry(ras_row);
             ras_valid <= 1'b1;
             ras_data <= beat_data(entry[127:96], ras_beat);
             ras_last <= (ras_beat == int'(entry[95:88]) - 1);
@@ -480,8 +517,10 @@ module exseq_slice_tb;
         if (req_presenting && fmt_req_ready === 1'b1) begin
           if (in_reset_window)
             fail("block request accepted during a core reset");
-          accept_edge[req_index] = core_edge;
-          latency_queue.push_back(req_index);
+          if (listed(req_index)) begin
+            accept_edge[req_index] = core_edge;
+            latency_queue.push_back(req_index);
+          end
           accepted_requests++;
           last_progress = core_edge;
           req_index++;
@@ -492,7 +531,7 @@ module exseq_slice_tb;
         // next block request
         if (!req_presenting) begin
           if (req_index < req_limit && !req_gap_taken) begin
-            req_idle = int'(stim[requests_base + req_index][47:16]);
+            req_idle = int'(request_entry(req_index)[47:16]);
             if (req_mode == REQ_RANDOM && req_parameter > 0 && random_range(0, 1) == 1)
               req_idle += random_range(1, req_parameter);
             req_gap_taken = 1'b1;
@@ -501,10 +540,10 @@ module exseq_slice_tb;
             req_idle--;
             fmt_req_valid <= 1'b0;
           end else if (req_index < req_limit
-                       && (stim[requests_base + req_index][15:8] == 0
-                           || flags[stim[requests_base + req_index][15:8]])) begin
+                       && (request_entry(req_index)[15:8] == 0
+                           || flags[request_entry(req_index)[15:8]])) begin
             fmt_req_valid <= 1'b1;
-            fmt_req_block <= stim[requests_base + req_index][3:0];
+            fmt_req_block <= request_entry(req_index)[3:0];
             req_presenting = 1'b1;
           end else begin
             fmt_req_valid <= 1'b0;
@@ -521,12 +560,12 @@ module exseq_slice_tb;
             fail($sformatf("word changed while held: %020h became %020h", held_word, word));
         end
         if (fmt_valid === 1'b1 && rst_core_n) begin
-          if (position == 0 && segment < n_requests && present_edge[segment] < 0) begin
+          if (position == 0 && listed(segment) && present_edge[segment] < 0) begin
             present_edge[segment] = core_edge;
             if (late[segment])
               report_late(segment);
             // back-to-back passes leave no gap (design review R1)
-            if (stim[requests_base + segment][82] && segment > 0 && present_edge[segment - 1] >= 0
+            if (request_entry(segment)[82] && segment > 0 && present_edge[segment - 1] >= 0
                 && present_edge[segment] - present_edge[segment - 1] != PASS_WORDS)
               fail($sformatf("pass %0d started %0d cycles after pass %0d instead of directly behind it",
                              segment, present_edge[segment] - present_edge[segment - 1], segment - 1));
@@ -596,32 +635,39 @@ module exseq_slice_tb;
     logic [15:0] previous_alive;
     if (trace)
       $display("word %0d %0d %020h", segment, position, word);
-    if (segment >= n_segments) begin
+    if (segment >= pass_total) begin
       fail($sformatf("unexpected word %020h after the last expected one", word));
       return;
     end
-    alternatives = segment_alternatives(segment);
-    start = segment_start(segment);
-    previous_alive = alive;
-    for (int a = 0; a < alternatives; a++)
-      if (alive[a] && expected[start + a * PASS_WORDS + position][78:0] !== word)
-        alive[a] = 1'b0;
-    if (alive == 0 && !segment_failed) begin
-      int shown;
-      shown = 0;
-      for (int a = alternatives - 1; a >= 0; a--)
-        if (previous_alive[a])
-          shown = a;
-      segment_failed = 1'b1;
-      fail_word($sformatf("pass %0d word %0d: expected data %016h row %0d block %0d last %0d, got data %016h row %0d block %0d last %0d",
-                     segment, position,
-                     expected[start + shown * PASS_WORDS + position][63:0],
-                     expected[start + shown * PASS_WORDS + position][73:64],
-                     expected[start + shown * PASS_WORDS + position][77:74],
-                     expected[start + shown * PASS_WORDS + position][78],
-                     word[63:0], word[73:64], word[77:74], word[78]));
+    if (position == 0 && request_entry(segment)[3:0] == 0)
+      frames_out++;
+    signature = sign_word(signature, word);
+    alternatives = 0;
+    if (listed(segment)) begin
+      alternatives = segment_alternatives(segment - signed_ahead);
+      start = segment_start(segment - signed_ahead);
+      previous_alive = alive;
+      for (int a = 0; a < alternatives; a++)
+        if (alive[a] && expected[start + a * PASS_WORDS + position][78:0] !== word)
+          alive[a] = 1'b0;
+      if (alive == 0 && !segment_failed) begin
+        int shown;
+        shown = 0;
+        for (int a = alternatives - 1; a >= 0; a--)
+          if (previous_alive[a])
+            shown = a;
+        segment_failed = 1'b1;
+        fail_word($sformatf("pass %0d (frame %0d) word %0d: expected data %016h row %0d block %0d last %0d, got data %016h row %0d block %0d last %0d",
+                       segment, frames_out, position,
+                       expected[start + shown * PASS_WORDS + position][63:0],
+                       expected[start + shown * PASS_WORDS + position][73:64],
+                       expected[start + shown * PASS_WORDS + position][77:74],
+                       expected[start + shown * PASS_WORDS + position][78],
+                       word[63:0], word[73:64], word[77:74], word[78]));
+      end
     end
     words_seen++;
+    check_signature();
     position++;
     if (position == PASS_WORDS) begin
       if (alternatives > 1 && alive != 0) begin
@@ -638,10 +684,40 @@ module exseq_slice_tb;
       segment++;
       position = 0;
       segment_failed = 1'b0;
-      if (segment < n_segments)
-        alive = 16'hFFFF >> (16 - segment_alternatives(segment));
+      if (listed(segment))
+        alive = 16'hFFFF >> (16 - segment_alternatives(segment - signed_ahead));
     end
   endtask
+
+  // SIGNATURE
+  function automatic logic [63:0] sign_lane(input logic [63:0] value, input logic [63:0] lane);
+    logic [63:0] product;
+    product = (value ^ lane) * SIGN_MULTIPLIER;
+    return product ^ (product >> 32);
+  endfunction
+
+  // data first, then the row, block and last tags
+  function automatic logic [63:0] sign_word(input logic [63:0] value, input logic [78:0] word);
+    return sign_lane(sign_lane(value, word[63:0]), {49'd0, word[78:64]});
+  endfunction
+
+  function automatic void check_signature();
+    while (check_words.size() > 0 && words_seen >= check_words[0]) begin
+      if (words_seen > check_words[0])
+        fail($sformatf("signature check after frame %0d (%0d words) was set after word %0d had passed",
+                       check_frame[0], check_words[0], words_seen));
+      else if (signature !== check_value[0])
+        fail($sformatf("signature after frame %0d over %0d words: expected %016h, got %016h",
+                       check_frame[0], check_words[0], check_value[0], signature));
+      else begin
+        checks_passed++;
+        $display("signature after frame %0d over %0d words: %016h", check_frame[0], words_seen, signature);
+      end
+      void'(check_frame.pop_front());
+      void'(check_words.pop_front());
+      void'(check_value.pop_front());
+    end
+  endfunction
 
   // Design review R6: a ring reset must never leave the core with a mix of two sets.
   // The ring reset falls at a delay after the last bit of a commit frame. Two trials
@@ -683,9 +759,9 @@ module exseq_slice_tb;
   // Frame length runs from the first word of one block 0 pass to that of the next. A bubble
   // between blocks would show here (design review R1).
   function automatic void frame_mark(input int index);
-    if (measure_from < 0 || index < measure_from)
+    if (measure_from < 0 || index < measure_from || !listed(index))
       return;
-    if (stim[requests_base + index][3:0] != 0 || present_edge[index] < 0)
+    if (request_entry(index)[3:0] != 0 || present_edge[index] < 0)
       return;
     if (frame_start >= 0) begin
       int length;
@@ -711,7 +787,7 @@ module exseq_slice_tb;
     latency_checks++;
     if (present_edge[index] < 0) begin
       fail($sformatf("request %0d (block %0d) accepted at core edge %0d has no word after %0d edges",
-                     index, stim[requests_base + index][3:0], accept_edge[index], LATENCY_LIMIT));
+                     index, request_entry(index)[3:0], accept_edge[index], LATENCY_LIMIT));
       late[index] = 1'b1;
       return;
     end
@@ -962,14 +1038,35 @@ module exseq_slice_tb;
         OP_WAIT_RING_BIT: while (!(ring_index > a || (ring_index == a && ring_sending && ring_bit > int'(b)))) ring_cycles(1);
         OP_ENABLE_BUSY: enable_busy = a != 0;
         OP_MEASURE: measure_from = a;
+        OP_SIGNED: begin
+          signed_ahead = a;
+          signed_behind = int'(b);
+          row_seed = c;
+          pass_total = signed_ahead + n_segments + signed_behind;
+          if (n_segments != n_requests || signed_ahead + n_requests > MAX_REQUESTS)
+            fail($sformatf("signed passes need one segment for each listed request and at most %0d passes up to the last listed one",
+                           MAX_REQUESTS));
+          $display("%0d passes, %0d of them signed only", pass_total, signed_ahead + signed_behind);
+        end
+        OP_SIGN_CHECK: begin
+          check_frame.push_back(a);
+          check_words.push_back(int'(b));
+          check_value.push_back({c, d});
+          check_signature();
+        end
         OP_END: done = 1'b1;
         default: fail($sformatf("unknown script step %0d", op));
       endcase
     end
 
     // end of run
-    while (segment < n_segments || !ring_idle_now()) core_cycles(1);
+    while (segment < pass_total || !ring_idle_now()) core_cycles(1);
     core_cycles(300);
+    if (check_words.size() > 0)
+      fail($sformatf("signature check after frame %0d (%0d words) not reached: %0d words seen",
+                     check_frame[0], check_words[0], words_seen));
+    if (checks_passed > 0)
+      $display("%0d signature checks passed, final signature %016h over %0d words", checks_passed, signature, words_seen);
     if (ras_row < ras_limit && ras_row < n_rows)
       $display("raster left %0d rows unsent, held by the window", ras_limit - ras_row);
     if ((run_flags & RUN_LATENCY) != 0) begin
