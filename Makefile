@@ -194,7 +194,7 @@ signoff: signoff-a
 	$(MAKE) --no-print-directory signoff-b
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_B)/9_final.v CHECKS=$(ECO_B)/checks
 
-signoff-a: views
+signoff-a: views equiv
 	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
 	$(MAKE) --no-print-directory checks
