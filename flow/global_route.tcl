@@ -6,9 +6,12 @@ read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # NOTCH
-# The formatter pins on the notch edges abut the routing obstructions over the notch, which the router
-# counts as shorts. Each obstruction on a metal layer moves into the notch by that layer's spacing, so
-# the pins clear it and no wire fits between it and the outline.
+# The formatter pins abut the routing obstructions over the notch, which the router counts as shorts,
+# so each obstruction moves into the notch by its layer's spacing. On the signal layers that only
+# happens at the edge that holds pins of that layer. Every other edge stays on the outline, so that
+# wires keep their spacing from it: sign-off's check was seen to measure a Metal4 patch against the
+# outline itself.
+set pin_edges {Metal2 south Metal3 west Metal4 none Metal5 none}
 set block [ord::get_db_block]
 set notch [[lindex [$block getBlockages] 0] getBBox]
 foreach obstruction [$block getObstructions] {
@@ -16,7 +19,10 @@ foreach obstruction [$block getObstructions] {
     set layer [$box getTechLayer]
     if {[$box xMin] < [$notch xMin] || [$box yMin] < [$notch yMin] || [$layer getType] ne "ROUTING"} continue
     set spacing [$layer getSpacing]
-    set corners [list [expr {[$box xMin] + $spacing}] [expr {[$box yMin] + $spacing}] [$box xMax] [$box yMax]]
+    set edge [expr {[dict exists $pin_edges [$layer getName]] ? [dict get $pin_edges [$layer getName]] : "both"}]
+    set x [expr {$edge in {west both} ? [$box xMin] + $spacing : [$box xMin]}]
+    set y [expr {$edge in {south both} ? [$box yMin] + $spacing : [$box yMin]}]
+    set corners [list $x $y [$box xMax] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
     odb::dbObstruction_create $block $layer {*}$corners
 }
