@@ -6,6 +6,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 source [file dirname [info script]]/bank_registers.tcl
 
+# TIE CELLS
+# Registers without a reset take their reset pin from a tie cell, and synthesis gives one tie cell for
+# over 5,000 such pins. The timing-driven placement then buffered that constant net into a tree of
+# weak cells, whose slews the timer leaves at zero but sign-off measures (1.22 ns against 1.2). Each
+# pin gets a tie cell of its own, and the gap of one micron keeps later repairs from merging them.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density 0.6
 
