@@ -8,3 +8,8 @@ route-3,sign-off,1.50,0,0.044,134,0,2082989,,SIGNOFF PASS; column enable bank 18
 eco-b-1,A layout under B constraints,1.50,0,0.024,,,2082989,,route-3 with 60 ps hold uncertainty and 0.8 ns transition limit; 46 pins on 16 nets over 0.8 ns at slow (worst 1.08 ns); hold is the A sign-off less 20 ps
 eco-b-1,sign-off (B),1.53,0,0.055,,0,2084479,,SIGNOFF PASS under exseq_slice_b; 180 cells added; 71 resized; 22 moved (0.054%); hold cells 1.57%; worst core transition 0.65 ns at slow
 clean-1,sign-off (A from an empty build),1.504,0,0.044,134,0,,9ba9a5d,SIGNOFF PASS exseq_slice; B part not finished
+route-4,sign-off (A),,,,,,,dad6dcd,F2 netlist (29965 cells); electrical failed on port_buffers (fmt_req_block[0] and [1] met logic); flow setup +1.29 ns; stopped
+route-5,sign-off (A),1.60,0,0.07,,,,ed21c38,port nets held; routing failed on one Metal4 spacing against the notch outline (fmt_last); stopped
+route-6,sign-off (A),1.60,0,0.06,,,,0cd175f,notch obstructions on the outline off the pin edges; electrical failed on 6 pins of a buffered tie net (1.223 ns against 1.2); stopped
+route-7,sign-off (A),1.566,0,0.071,,0,862279,6e1a550,SIGNOFF PASS with extra DRC rules; one tie cell a pin (7132); figures recorded in signoff.csv
+eco-b-2,sign-off (B),1.571,0,0.071,,0,863624,6e1a550,SIGNOFF PASS exseq_slice_b; 159 added; 85 resized; 20 moved (0.045%); figures recorded
