@@ -51,8 +51,8 @@ The die is an L of 2,370 x 1,880 um with the northeast notch from x =
 holds no cells, wires or grid, and the top may route through it. The block
 uses Metal1 to Metal5 for signals. Its supply pins VDD and VSS are the
 TopMetal1 straps, and TopMetal2 is left to the chip. The block's own static
-drop is measured with the straps fed over the TopMetal1 pins (run route-3:
-0.08% at 54.0 mW), so the chip's share of the 3% limit is what remains above the
+drop is measured with the straps fed over the TopMetal1 pins (run clean-2:
+0.065% at 54.2 mW), so the chip's share of the 3% limit is what remains above the
 TopMetal1 pins.
 
 Pin order on the formatter side
@@ -98,7 +98,8 @@ Timing at the boundary
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's clock must arrive at ``clk_core`` with the block's insertion
-delay in view (a mean of 1.92 ns in run route-3). Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
+delay in view (a mean of 1.83 ns at slow in run clean-2, for both steppings).
+Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
 asynchronous inputs into synchronizers, bounded to 8 ns.
 

@@ -13,3 +13,4 @@ route-5,sign-off (A),1.60,0,0.07,,,,ed21c38,port nets held; routing failed on on
 route-6,sign-off (A),1.60,0,0.06,,,,0cd175f,notch obstructions on the outline off the pin edges; electrical failed on 6 pins of a buffered tie net (1.223 ns against 1.2); stopped
 route-7,sign-off (A),1.566,0,0.071,,0,862279,6e1a550,SIGNOFF PASS with extra DRC rules; one tie cell a pin (7132); figures recorded in signoff.csv
 eco-b-2,sign-off (B),1.571,0,0.071,,0,863624,6e1a550,SIGNOFF PASS exseq_slice_b; 159 added; 85 resized; 20 moved (0.045%); figures recorded
+clean-2,sign-off of both steppings from an empty build (release bars),1.566,0,0.071,,0,862279,6e346e0,SIGNOFF PASS exseq_slice and exseq_slice_b under --release; record 18 and 19 of 19 equal; own checks and both equivalence jobs pass; 33 min
