@@ -63,7 +63,7 @@ $(ECO_B)/9_final.gds: $(ECO_STAMPS)/gds
 # HAND-OFF VIEWS
 $(ECO_STAMPS)/handoff: $(ECO_B)/9_final.gds FORCE
 	$(call eco_stamp,$(ECO_B)/9_final.def $(ECO_B)/9_final.v $(ECO_B)/9_final.gds flow/setup.tcl flow/views.tcl \
-		eco/b_constraints.tcl $(ECO_SDC))
+		eco/b_constraints.tcl flow/spare_list.py $(ECO_SDC))
 
 # Each corner's timing view and each mode's constraints come from a session of their own. The view
 # constraints are the A stepping's without the port drivers, followed by the B stepping's own lines.
@@ -78,6 +78,7 @@ $(ECO_HANDOFF)/exseq_slice.gds: $(ECO_STAMPS)/handoff
 	for mode in func shift; do \
 		RESULTS=$(ECO_B) HANDOFF=$(ECO_HANDOFF) MODE=$$mode $(call layout,eco/b_constraints.tcl,$(ECO_HANDOFF)/$$mode.log) || exit 1; \
 	done
+	python3 flow/spare_list.py $(ECO_B)/9_final.def > $(ECO_HANDOFF)/exseq_slice_spares.csv
 	cp $(ECO_B)/9_final.v $(ECO_HANDOFF)/exseq_slice.v
 	for corner in slow fast; do cp $(ECO_B)/9_final_$$corner.spef $(ECO_HANDOFF)/exseq_slice_$$corner.spef; done
 	cp $(ECO_B)/9_final.spef $(ECO_HANDOFF)/exseq_slice_typ.spef
@@ -105,4 +106,5 @@ $(ECO_B)/equiv/passed: $(ECO_STAMPS)/equiv
 # its layout.
 signoff-b: views-b equiv-b
 	signoff run signoff/exseq_slice_b.toml -D build=$(ECO_B) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory hold-share clock-report CHECK_FLOW=$(ECO_B) CHECKS=$(ECO_B)/checks CLOCK_SDC=$(ECO_FUNC_SDC)
+	$(MAKE) --no-print-directory hold-share clock-report spare-reach CHECK_FLOW=$(ECO_B) CHECKS=$(ECO_B)/checks \
+		CLOCK_SDC=$(ECO_FUNC_SDC)

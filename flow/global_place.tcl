@@ -14,6 +14,8 @@ source [file dirname [info script]]/bank_registers.tcl
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
+source [file dirname [info script]]/spares.tcl
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density 0.6
 

@@ -20,10 +20,36 @@ read_sdc [lindex $::env(MODE_SDCS) 0]
 set setup_report $results/$::env(STAGE).check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 set report_file [open $setup_report]
-set setup_lines [regexp -all -inline -line {^Warning.*$} [read $report_file]]
+set sections {}
+foreach line [split [read $report_file] \n] {
+    if {[regexp {^Warning} $line]} {
+        set current $line
+        dict set sections $current {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> item] && [info exists current]} {
+        dict lappend sections $current $item
+    } elseif {[string trim $line] ne ""} {
+        lappend failures "check_setup: unparsed line '$line'"
+    }
+}
 close $report_file
-foreach line $setup_lines { puts "CHECK timing setup: $line" }
-if {[llength $setup_lines]} { lappend failures "check_setup: [join $setup_lines {; }]" }
+
+# Spare registers have no clock by design; every other unclocked register fails.
+set block [ord::get_db_block]
+dict for {warning items} $sections {
+    if {[string match {*unclocked register/latch pins*} $warning]} {
+        set spares 0
+        set others {}
+        foreach item $items {
+            set inst [$block findInst [file dirname $item]]
+            if {$inst ne "NULL" && [is_spare_register $inst]} { incr spares } else { lappend others $item }
+        }
+        puts "CHECK timing setup: $spares unclocked spare registers passed over"
+        if {![llength $others]} continue
+        set warning "[llength $others] unclocked register pins that are not spares, such as [lindex $others 0]"
+    }
+    puts "CHECK timing setup: $warning"
+    lappend failures "check_setup: $warning"
+}
 
 # MACROS
 set block [ord::get_db_block]

@@ -21,7 +21,7 @@ if {$scan_enable eq "NULL"} { error "no net scan_en" }
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $twins $master]} continue
+    if {![dict exists $twins $master] || [is_spare_register $inst]} continue
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { incr left }
+    if {[regexp {^sg13g2_df} [[$inst getMaster] getName]] && ![is_spare_register $inst]} { incr left }
 }
 puts "SCAN swapped $swapped flops, $left plain flops left"
 if {$left > 0} { error "$left flops have no scan twin" }

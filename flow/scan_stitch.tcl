@@ -40,6 +40,12 @@ proc is_first_stage {inst domain} {
     return 0
 }
 
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_df} [[$inst getMaster] getName]] && ![is_spare_register $inst]} {
+        error "[$inst getName] is a register without scan and not a spare"
+    }
+}
+
 set flops [dict create clk_core {} clk_ring {}]
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue

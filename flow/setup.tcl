@@ -90,6 +90,25 @@ proc hold_port_nets {} {
     puts "PORT NETS held: $held"
 }
 
+# SPARE REGISTERS
+# A spare register is left out of scan and of the clock checks only while its name marks it as a
+# spare and its clock and reset sit on its own group's tie cells.
+proc is_spare_register {inst} {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} { return 0 }
+    foreach {pin tie} {CLK tielo RESET_B tiehi} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return 0 }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [$driver getName] ne "${group}_$tie" || [[$driver getMaster] getName] ne "sg13g2_$tie"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb

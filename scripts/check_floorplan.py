@@ -24,6 +24,9 @@ CORE_CHAINS = 8
 WINDOW_BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 ENABLE_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SOUTH_PORTS = re.compile(r"^(ring_|clk_|rst_|scan_|test_mode)")
+SPARE_REACH = 100.0                # most from a register's centre to the nearest spare group, um
+SPARE = re.compile(r"^(spare_g\d+)_")
+REGISTER = re.compile(r"^sg13g2_s?df")
 
 failures = []
 counts = {}
@@ -186,7 +189,7 @@ def check(design, sizes, directions, stage, flow_folder):
         if overlaps((x, y, right, y + row_height), notch):
             fail(f"a row at ({x}, {y}) reaches into the notch")
     for name, box in boxes.items():
-        if overlaps(box, notch) and (stage == "placed" or name in macros):
+        if overlaps(box, notch) and (stage in ("placed", "final") or name in macros):
             fail(f"{name} lies in the notch", "instances in the notch")
     for layer, *box in design["special"]:
         if overlaps(box, notch):
@@ -210,7 +213,7 @@ def check(design, sizes, directions, stage, flow_folder):
                 fail(f"a row at ({x}, {y}) reaches into the {HALO:.0f} um keep-out of {macro}", "rows in keep-outs")
                 break
     # Cells are judged once legalized; before that they may still overlap anything.
-    for name in (cells if stage == "placed" else []):
+    for name in (cells if stage in ("placed", "final") else []):
         for macro in macros:
             if overlaps(boxes[name], boxes[macro], HALO - 0.01):
                 fail(f"{name} lies within the {HALO:.0f} um keep-out of {macro}", "cells in keep-outs")
@@ -297,21 +300,14 @@ def check(design, sizes, directions, stage, flow_folder):
 
     if stage != "floorplan":
         check_scan(design, directions)
+    if stage == "final":
+        check_spare_reach(design, boxes)
 
 
-def check_scan(design, directions):
-    components, nets = design["components"], design["nets"]
-    plain = [name for name, (master, _) in components.items() if re.match(r"sg13g2_df", master)]
-    flops = {name for name, (master, _) in components.items() if re.match(r"sg13g2_sdf", master)}
-    if plain:
-        fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
-    if not flops:
-        fail("no scan flops")
-        return
-    net_of = {}
-    loads = {}
-    driver = {}
-    for net, (pins, _) in nets.items():
+def connectivity(design, directions):
+    components = design["components"]
+    net_of, loads, driver = {}, {}, {}
+    for net, (pins, _) in design["nets"].items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
             if instance == "PIN":
@@ -325,6 +321,35 @@ def check_scan(design, directions):
                 driver[net] = (instance, pin)
             else:
                 loads.setdefault(net, []).append((instance, pin))
+    return net_of, loads, driver
+
+
+# A spare register is passed over only while its clock and reset sit on its own group's tie cells.
+def is_spare_register(name, components, net_of, driver):
+    match = SPARE.match(name)
+    if not match:
+        return False
+    for pin, tie in (("CLK", "tielo"), ("RESET_B", "tiehi")):
+        source = driver.get(net_of.get((name, pin)))
+        expected = f"{match.group(1)}_{tie}"
+        if source is None or source[0] != expected or components.get(expected, ("",))[0] != f"sg13g2_{tie}":
+            return False
+    return True
+
+
+def check_scan(design, directions):
+    components = design["components"]
+    net_of, loads, driver = connectivity(design, directions)
+    plain = [name for name, (master, _) in components.items() if re.match(r"sg13g2_df", master)]
+    spares = [name for name in plain if is_spare_register(name, components, net_of, driver)]
+    plain = [name for name in plain if name not in spares]
+    flops = {name for name, (master, _) in components.items() if re.match(r"sg13g2_sdf", master)}
+    print(f"spare registers passed over by the scan rule: {len(spares)}")
+    if plain:
+        fail(f"{len(plain)} flops have no scan twin and are not spares, such as {plain[0]}")
+    if not flops:
+        fail("no scan flops")
+        return
 
     def clock_of(flop):
         net = net_of.get((flop, "CLK"))
@@ -396,10 +421,39 @@ def check_scan(design, directions):
         fail(f"the chains hold {sum(lengths)} of {len(flops)} scan flops")
 
 
+def check_spare_reach(design, boxes):
+    groups = {}
+    for name, box in boxes.items():
+        match = SPARE.match(name)
+        if match:
+            group = groups.setdefault(match.group(1), list(box))
+            group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+    if not groups:
+        fail("no spare groups")
+        return
+    worst, worst_name, registers = 0.0, None, 0
+    for name, (master, _) in design["components"].items():
+        if not REGISTER.match(master) or SPARE.match(name) or name not in boxes:
+            continue
+        registers += 1
+        box = boxes[name]
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(((max(group[0] - x, 0, x - group[2])) ** 2 + (max(group[1] - y, 0, y - group[3])) ** 2) ** 0.5
+                       for group in groups.values())
+        if distance > worst:
+            worst, worst_name = distance, name
+        if distance > SPARE_REACH:
+            fail(f"register {name} is {distance:.1f} um from a spare group, over {SPARE_REACH:.0f} um", "registers out of reach")
+    if not registers:
+        fail("no registers to measure against the spare groups")
+        return
+    print(f"spare groups {len(groups)}, registers {registers}, farthest {worst:.1f} um ({worst_name})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--stage", choices=["floorplan", "global", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "global", "placed", "final"], default="placed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--lef", nargs="*")
     arguments = parser.parse_args()

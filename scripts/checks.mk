@@ -29,9 +29,10 @@ CLOCK_SPEF_typ ?= $(call FINAL_SPEF,)
 CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
-	clock-report-bad
-checks: xprop scan-flush hold-share clock-report
-checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad
+	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad
+checks: xprop scan-flush hold-share clock-report spare-reach
+checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad \
+	spare-skips-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
 sim_verdict = \
@@ -137,5 +138,62 @@ clock-report-bad:
 	else \
 		echo "clock-report-bad: PASS, the report failed on tests/cases/hold_share_bad.def"; \
 	fi
+
+# SPARE CELLS
+# The floorplan check on the final layout, which also measures every register's distance to the
+# nearest spare group.
+SPARE_DEF ?= $(CHECK_FLOW)/9_final.def
+spare-reach:
+	@test -f $(SPARE_DEF) || { echo "spare-reach: FAIL, no final layout $(SPARE_DEF)"; exit 1; }
+	@python3 scripts/check_floorplan.py --stage final $(SPARE_DEF) > $(CHECKS)/spare_reach.log 2>&1; status=$$?; \
+	grep -E '^(spare groups|FAIL)' $(CHECKS)/spare_reach.log; \
+	if [ $$status -eq 0 ]; then echo "spare-reach: PASS, $(SPARE_DEF)"; \
+	else echo "spare-reach: FAIL, floorplan check on $(SPARE_DEF) (log $(CHECKS)/spare_reach.log)"; exit 1; fi
+
+# bad_floorplan(name, DEF edit, expected failure): the floorplan check must fail on an edited copy
+define bad_floorplan
+	@mkdir -p $(CHECKS)/$(1)
+	@test -f $(SPARE_DEF) || { echo "$(1): FAIL, no final layout $(SPARE_DEF)"; exit 1; }
+	@sed -E $(2) $(SPARE_DEF) > $(CHECKS)/$(1)/bad.def
+	@if python3 scripts/check_floorplan.py --stage final $(CHECKS)/$(1)/bad.def > $(CHECKS)/$(1)/check.log 2>&1; then \
+		echo "$(1): FAIL, the floorplan check passed the edited layout"; exit 1; \
+	elif grep -q '$(3)' $(CHECKS)/$(1)/check.log; then \
+		echo "$(1): PASS, the check failed: $$(grep -m1 '$(3)' $(CHECKS)/$(1)/check.log)"; \
+	else \
+		echo "$(1): FAIL, the check failed for another reason (log $(CHECKS)/$(1)/check.log)"; exit 1; \
+	fi
+endef
+
+# The first twenty groups, along the south edge, are taken out.
+spare-reach-bad:
+	$(call bad_floorplan,spare-reach-bad,'/^ *- spare_g0[01][0-9]_/d',from a spare group)
+
+# A spare register under another name is a plain register without scan.
+spare-scan-rule-bad:
+	$(call bad_floorplan,spare-scan-rule-bad,'s/spare_g000_reg/plain_g000_reg/g',no scan twin and are not spares)
+
+# The scan swap, the scan stitch and the flow's unclocked-register check on a placed database in
+# which one spare register has lost its name: the swap must take it, and the other two must stop.
+SPARE_BAD = $(CHECKS)/spare_skips_bad
+spare-skips-bad:
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@RESULTS=$(SPARE_BAD) SOURCE=$(CHECK_FLOW)/4_global.odb $(call layout,tests/spare_bad.tcl,$(SPARE_BAD)/prepare.log) || \
+		{ echo "spare-skips-bad: FAIL, the bad database was not written (log $(SPARE_BAD)/prepare.log)"; exit 1; }
+	@cp $(SPARE_BAD)/bad.odb $(SPARE_BAD)/1_floorplan.odb
+	@RESULTS=$(SPARE_BAD) SDC=constraints/func.sdc $(call layout,flow/scan_replace.tcl,$(SPARE_BAD)/swap.log) || true
+	@if grep -q 'SCAN swapped 1 flops, 0 plain flops left' $(SPARE_BAD)/swap.log; then \
+		echo "spare-skips-bad: scan swap PASS, it took the renamed register"; \
+	else echo "spare-skips-bad: scan swap FAIL, $$(grep -m1 'SCAN\|Error' $(SPARE_BAD)/swap.log)"; exit 1; fi
+	@if RESULTS=$(SPARE_BAD) $(call layout,tests/spare_stitch_bad.tcl,$(SPARE_BAD)/stitch.log); then \
+		echo "spare-skips-bad: scan stitch FAIL, it ran on the renamed register"; exit 1; \
+	elif grep -q 'plain_g000_reg is a register without scan and not a spare' $(SPARE_BAD)/stitch.log; then \
+		echo "spare-skips-bad: scan stitch PASS, it stopped on the renamed register"; \
+	else echo "spare-skips-bad: scan stitch FAIL, it stopped for another reason (log $(SPARE_BAD)/stitch.log)"; exit 1; fi
+	@if RESULTS=$(SPARE_BAD) STAGE=bad MODE_SDCS="constraints/func.sdc constraints/shift.sdc" \
+		$(call layout,flow/placed_checks.tcl,$(SPARE_BAD)/checks.log); then \
+		echo "spare-skips-bad: unclocked-register check FAIL, it passed the renamed register"; exit 1; \
+	elif grep -q 'unclocked register pins that are not spares, such as plain_g000_reg/CLK' $(SPARE_BAD)/checks.log; then \
+		echo "spare-skips-bad: unclocked-register check PASS, it failed on the renamed register"; \
+	else echo "spare-skips-bad: unclocked-register check FAIL, it failed for another reason (log $(SPARE_BAD)/checks.log)"; exit 1; fi
 
 .DEFAULT_GOAL := $(goal_before_checks)

@@ -1,0 +1,3 @@
+source [file dirname [info script]]/../flow/setup.tcl
+read_db $results/bad.odb
+source [file dirname [info script]]/../flow/scan_stitch.tcl
