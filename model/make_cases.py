@@ -64,6 +64,10 @@ RING_PERIOD_NS = 50.0
 ROW_NUMBERS = 4096
 WRAP_FRAME = 417
 WRAP_LAST_FRAME = 516
+BAD_ROW_BEATS = (4, 6, 1, 3, 2, 9)
+FRAME_WORDS = 16 * PASS_WORDS
+SATURATION_FRAMES = 24
+SATURATION_READS = (1, 21, 22, 23, 24)
 
 
 def splitmix(value):
@@ -356,14 +360,17 @@ class Case:
             self.wait_words(at_word)
         if pulse_ps >= 1 << 24:
             raise ValueError("core reset pulse too long for the script field")
-        if self.pass_count != len(self.requests):
-            raise ValueError("a core reset among signed passes is not supported")
-        self.signature = None
-        self.op(OP_CORE_RESET, pulse_ps, len(self.rows),
-                (len(self.requests) << 16) | len(self.segments), delay_ps)
+        # A reset after every word has been taken loses none, so the running signature stays
+        # valid, and signed passes may go on after it.
+        settled = at_word == self.logical
+        if self.pass_count != len(self.requests) and not settled:
+            raise ValueError("a core reset among signed passes must follow their last word")
+        if not settled:
+            self.signature = None
+        self.op(OP_CORE_RESET, pulse_ps, len(self.rows), (self.pass_count << 16) | self.pass_count, delay_ps)
         self.model.core_reset()
         self.epoch_row = len(self.rows)
-        self.epoch_request = len(self.requests)
+        self.epoch_request = self.pass_count
         self.epoch_segment = True
         self.last_pass = {}
         self.gates = {}
@@ -517,6 +524,19 @@ def case_stalls(phases):
     return case
 
 
+def bad_frames(case, count, reads):
+    """Signed frames in block order on rows that are all bad, with status reads after some of them."""
+    for frame in range(1, count + 1):
+        while case.epoch_rows < case.model.core.first_row[15] + 50:
+            case.row(BAD_ROW_BEATS[case.epoch_rows % len(BAD_ROW_BEATS)], release=False)
+        case.signed_frames(1, every=1)
+        if frame in reads:
+            case.quiesce()
+            case.check_registers([BLANKED_WORDS, DROPPED_ROWS, FRAME_COUNT])
+    if not all(case.model.core.bad):
+        raise ValueError("a good row reached the window")
+
+
 # Short and long rows among good ones, with the status counts (design review R11).
 def case_rows(phases):
     case = Case("rows", 4, phases)
@@ -538,6 +558,23 @@ def case_rows(phases):
     case.passes(range(16))
     case.quiesce()
     case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+
+    # Every row is bad from a core reset on, the first fill included, so that every word is
+    # blanked and BLANKED_WORDS passes 65,535 during frame 22. It is read after the first
+    # frame, after frame 21 and after each of the frames that follow.
+    crossing = 0xFFFF // FRAME_WORDS
+    if crossing not in SATURATION_READS or crossing + 1 not in SATURATION_READS:
+        raise ValueError("the status reads no longer bracket the 65,535th blanked word")
+    case.core_reset(5 * 8474, at_word=case.logical)
+    case.wait_ring(COMMIT_SETTLE)
+    case.check_registers([BLANKED_WORDS, DROPPED_ROWS])
+    bad_frames(case, SATURATION_FRAMES, SATURATION_READS)
+
+    # a core reset clears the count from there, and one frame later it has counted again
+    case.core_reset(5 * 8474, at_word=case.logical)
+    case.wait_ring(COMMIT_SETTLE)
+    case.check_registers([BLANKED_WORDS, DROPPED_ROWS])
+    bad_frames(case, 1, [1])
     case.end()
     return case
 
