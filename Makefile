@@ -1,6 +1,8 @@
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/revision1.mk
+include eco/metal.mk
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
@@ -63,7 +65,8 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 
 # PLACEMENT
 $(STAMPS)/global: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD)/3_pdn.def flow/setup.tcl flow/global_place.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/3_pdn.def flow/setup.tcl flow/global_place.tcl flow/bank_registers.tcl flow/spares.tcl flow/scan_stitch.tcl \
+		$(FUNC_SDC))
 
 $(BUILD)/4_global.odb: $(STAMPS)/global
 	$(LAYOUT_ENV) $(call layout,flow/global_place.tcl,$(BUILD)/4_global.log)
@@ -115,7 +118,8 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds
 		--allow-empty '^RM_IHPSG13_1P_BITKIT_' > $(BUILD)/9_final.gds.log 2>&1
 
 $(STAMPS)/handoff: $(BUILD)/9_final.gds FORCE
-	$(call stamp,$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.gds flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.gds flow/setup.tcl flow/views.tcl flow/spare_list.py \
+		$(FUNC_SDC) $(SHIFT_SDC))
 
 # Each corner's timing view and each mode's constraints come from a session of their own.
 $(HANDOFF)/exseq_slice.gds: $(STAMPS)/handoff
@@ -128,6 +132,7 @@ $(HANDOFF)/exseq_slice.gds: $(STAMPS)/handoff
 	for mode in func shift; do \
 		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=slow MODE=$$mode $(call layout,flow/views.tcl,$(HANDOFF)/$$mode.log) || exit 1; \
 	done
+	python3 flow/spare_list.py $(BUILD)/9_final.def > $(HANDOFF)/exseq_slice_spares.csv
 	cp $(BUILD)/9_final.v $(HANDOFF)/exseq_slice.v
 	for corner in slow fast; do cp $(BUILD)/9_final_$$corner.spef $(HANDOFF)/exseq_slice_$$corner.spef; done
 	cp $(BUILD)/9_final.spef $(HANDOFF)/exseq_slice_typ.spef
@@ -193,6 +198,8 @@ release:
 signoff: signoff-a
 	$(MAKE) --no-print-directory signoff-b
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_B)/9_final.v CHECKS=$(ECO_B)/checks
+	$(MAKE) --no-print-directory signoff-a1
+	$(MAKE) --no-print-directory signoff-b1
 
 signoff-a: views equiv
 	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)

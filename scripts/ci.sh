@@ -34,9 +34,16 @@ step flow make ci-flow
 
 # OWN CHECKS
 # No control output unknown after reset (four-state RTL simulation), and a flush through every
-# scan chain of the placed netlist.
+# scan chain of the placed netlist. The spare registers' skips in the scan swap, the scan stitch
+# and the unclocked-register check, each seen to fail on a register that has lost its spare name.
 step xprop make xprop
 step scan_flush make scan-flush SCAN_NETLIST=build/flow/4_global.v
+step spare_skips make spare-skips-bad
+
+# METAL REVISION 1
+# The run that drives BLANKED_WORDS past 65,535: the base RTL wraps, the patched copy saturates,
+# and the base RTL fails the patched expectations.
+step revision1 make bench-base-case bench-revision1 bench-revision1-cross
 
 # EARLY SIGN-OFF
 step early signoff run signoff/exseq_slice.toml --early build/flow/4_global.def -j "$CORES" --out "$OUT/early"

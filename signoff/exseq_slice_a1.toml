@@ -1,0 +1,80 @@
+include = "signoff/exseq_slice.limits.toml"
+design = "build/rev1/design.json"
+patience = 3
+
+[vars]
+build = "build/eco_a1"
+
+[files]
+synth = "build/rev1_synth/synth.v"
+def = "$build/9_final.def"
+gds = "$build/9_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers to the reset ports, which the tester holds inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_sync.config_request", "u_ring.u_config_sync.config_acknowledge",
+        "u_ring.u_config_sync.status_request", "u_ring.u_config_sync.status_acknowledge"]
+reason = "request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_sync.hold_payload", "u_ring.u_config_sync.hold_enable", "u_ring.u_config_sync.hold_fresh",
+        "u_ring.u_config_sync.status_hold"]
+reason = "held steady from launch until the acknowledge returns; the staging copy loads on the synchronized request"
+
+# FROZEN
+# Metal revision 1 starts from the routed A layout and changes only Metal1 to Metal5 and their vias.
+# The grid's TopMetal1 straps and their vias carry no signal, so they are held wire for wire.
+[frozen]
+start = "$build/start/9_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+
+# GOALS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
