@@ -194,6 +194,25 @@ set removed [expr {[dict size $placed] - ([llength [$block getInsts]] - $added)}
 puts [format "REPORT eco cells added %d, removed %d, resized %d, moved %d of %d (%.3f%%)" $added $removed $resized \
     $moved $cells [expr {100.0 * $moved / $cells}]]
 
+# SPARE CELLS
+# The ECO must leave every spare cell where it was, at its size and on its group's tie nets.
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_g\d+)_} $name -> group]} continue
+    incr spares
+    lassign [dict get $placed $name] location orient master
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+        error "the ECO moved or resized spare cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {![regexp "^${group}_(low|high)\$" [$net getName]]} { error "the ECO connected spare cell $name to [$net getName]" }
+    }
+}
+puts "REPORT eco spare cells untouched: $spares"
+
 # FILL
 # Plain fill cells only, because decap cells break rule M1.b beside some neighbours.
 filler_placement $fillers
