@@ -18,6 +18,7 @@ source [file dirname [info script]]/spares.tcl
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density 0.6
+source [file dirname [info script]]/reset_tree.tcl
 
 # SCAN STITCHING
 source [file dirname [info script]]/scan_stitch.tcl

@@ -29,10 +29,10 @@ CLOCK_SPEF_typ ?= $(call FINAL_SPEF,)
 CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
-	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad
-checks: xprop scan-flush hold-share clock-report spare-reach
+	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad
+checks: xprop scan-flush hold-share clock-report spare-reach reset-report
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad \
-	spare-skips-bad
+	spare-skips-bad reset-report-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
 sim_verdict = \
@@ -137,6 +137,35 @@ clock-report-bad:
 		echo "clock-report-bad: FAIL, the report ran on a layout without clocks"; exit 1; \
 	else \
 		echo "clock-report-bad: PASS, the report failed on tests/cases/hold_share_bad.def"; \
+	fi
+
+# RESET DISTRIBUTION
+# Recovery at slow and removal at fast, one session a corner. Without a corner's SPEF, wires are
+# estimated from the placement, and arrivals mean something only once the clock tree is built.
+RESET_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.def $(CHECK_FLOW)/6_cts.def))
+RESET_SPEF_slow ?= $(if $(filter %/9_final.def,$(RESET_DEF)),$(CHECK_FLOW)/9_final_slow.spef)
+RESET_SPEF_fast ?= $(if $(filter %/9_final.def,$(RESET_DEF)),$(CHECK_FLOW)/9_final_fast.spef)
+reset-report:
+	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
+	@test -n "$(RESET_DEF)" || { echo "reset-report: FAIL, no layout to report"; exit 1; }
+	@for corner in slow fast; do \
+		case $$corner in slow) spef="$(RESET_SPEF_slow)";; fast) spef="$(RESET_SPEF_fast)";; esac; \
+		CORNER=$$corner DEF=$(RESET_DEF) SDC=$(CLOCK_SDC) SPEF=$$spef REPORT=$(CHECKS)/reset/$$corner.rpt \
+			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/reset_report.tcl \
+			> $(CHECKS)/reset/$$corner.log 2>&1 || \
+			{ grep -m1 'reset-report: FAIL' $(CHECKS)/reset/$$corner.log || \
+				echo "reset-report: FAIL, openroad stopped at $$corner (log $(CHECKS)/reset/$$corner.log)"; exit 1; }; \
+		cat $(CHECKS)/reset/$$corner.rpt; \
+	done; \
+	echo "reset-report: done, $(RESET_DEF)"
+
+# A layout without the reset synchronizers.
+reset-report-bad:
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk reset-report CHECKS=$(CHECKS)/reset_bad \
+		RESET_DEF=tests/cases/hold_share_bad.def RESET_SPEF_slow= RESET_SPEF_fast=; then \
+		echo "reset-report-bad: FAIL, the report ran on a layout without reset synchronizers"; exit 1; \
+	else \
+		echo "reset-report-bad: PASS, the report failed on tests/cases/hold_share_bad.def"; \
 	fi
 
 # SPARE CELLS
