@@ -106,5 +106,5 @@ $(ECO_B)/equiv/passed: $(ECO_STAMPS)/equiv
 # its layout.
 signoff-b: views-b equiv-b
 	signoff run signoff/exseq_slice_b.toml -D build=$(ECO_B) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory hold-share clock-report spare-reach CHECK_FLOW=$(ECO_B) CHECKS=$(ECO_B)/checks \
+	$(MAKE) --no-print-directory hold-share clock-report spare-reach reset-report CHECK_FLOW=$(ECO_B) CHECKS=$(ECO_B)/checks \
 		CLOCK_SDC=$(ECO_FUNC_SDC)

@@ -97,7 +97,7 @@ build/eco_$(1)/equiv/passed: build/eco_$(1)/stamps/equiv
 # SIGN-OFF
 signoff-$(1): revision1 synth-rev1 views-$(1) equiv-$(1)
 	signoff run signoff/exseq_slice_$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS)
-	$$(MAKE) --no-print-directory hold-share clock-report spare-reach CHECK_FLOW=build/eco_$(1) \
+	$$(MAKE) --no-print-directory hold-share clock-report spare-reach reset-report CHECK_FLOW=build/eco_$(1) \
 		CHECKS=build/eco_$(1)/checks CLOCK_SDC=$(4)
 	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/eco_$(1)/9_final.v CHECKS=build/eco_$(1)/checks
 endef

@@ -122,12 +122,14 @@ proc level_fanouts {points limit} {
     return $fanouts
 }
 
-# The buffer takes the given name and so does its output net, which insert_buffer would make unique
-# with a number.
+# The output net takes the given name, which insert_buffer would make unique with a number, and the
+# buffer the same name with "buffer" for "tree". A buffer and a net of one name were seen to break
+# the parasitics' name map.
 proc insert_named {iterms x y name} {
+    set buffer [string map {_tree_ _buffer_ _tree _buffer} $name]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
-        -location [list $x $y] -buffer_name $name -net_name $name]]
-    $inst rename $name
+        -location [list $x $y] -buffer_name $buffer -net_name $name]]
+    $inst rename $buffer
     [driven_net $inst] rename $name
     return $inst
 }
