@@ -9,7 +9,9 @@ second reading of the plan added S1 to S4. The specification's own changes
 (row offsets per configuration instead of a row position accumulator, the
 configuration transfers and commits) had the same kind of review, which
 found C1 to C9. A review of what had landed, after the RTL freeze, found F1
-to F3. The specification carries every fix, and each row names the
+to F3. The plan for release 1.1 (spare cells and metal revision 1) was
+reviewed before work on it and gave M1 to M4, and a review of release 1.0
+gave F4 and F5. The specification carries every fix, and each row names the
 bench run or flow run that covers it, or says that none does.
 
 .. list-table::
@@ -233,3 +235,61 @@ bench run or flow run that covers it, or says that none does.
      - low
      - integration notes, section What the chip must check
      - none; a note for chip integration
+   * - F4
+     - The README named a tag, v1.0, that a fresh clone of the repository
+       does not hold.
+     - low
+     - the README names release commits; a tag is named only where a fresh
+       clone shows it
+     - none; a rule for the README
+   * - F5
+     - In the release 1.0 layout the core reset reached the row generator's
+       ``minimum_row`` registers through about 25 repair buffers in series,
+       7.09 ns after the clock edge with 0.345 ns of transition. Recovery
+       met by 2.59 ns, but the distribution was left to timing repair.
+     - low
+     - the flow builds each synchronized reset's distribution as a planned
+       buffer tree by region, right after the first global placement
+     - run record route-8: arrival spread, chain depth and recovery slack
+       before and after
+   * - M1
+     - A spare register inserted before the scan swap is rebuilt as an
+       unplaced scan flop and stitched from a tie cell's clock. Inserted
+       after the swap, it fails the floorplan check's scan rule and the
+       flow's unclocked-register check.
+     - high
+     - spares go in after the scan swap and before global placement. The
+       scan swap, the scan stitch, the floorplan check's scan rule and the
+       flow's unclocked-register check pass over a ``spare_*`` register
+       whose clock and reset sit on its own group's tie cells, and over no
+       other cell
+     - CI flow through global placement with its checks; scan flush of
+       every stepping; ``make checks-selftest`` shows each skip failing on
+       a spare register that has lost its name
+   * - M2
+     - With rows going bad only after a good window, at most 8 new bad rows
+       a frame blank at most about 21,000 words in 25 frames, so
+       BLANKED_WORDS never reaches 65,535 and a saturation is never seen.
+     - high
+     - after a core reset every row is bad from the first row on, the
+       776-row fill included, for at least 22 whole frames in block order
+       (3,072 blanked words a frame)
+     - bench run rows: BLANKED_WORDS read over the ring before and after
+       65,535, which shows the wrap on the base RTL and the saturation on
+       the revision 1 RTL, each against the model
+   * - M3
+     - A new bench run for the saturation would be the thirteenth, and
+       sign-off allows twelve, so A1 and B1 could not pass.
+     - high
+     - the saturation case goes into the existing run rows
+     - sign-off of A1 and B1
+   * - M4
+     - About 51 spare groups (1% of the cell area) leave registers 125 to
+       140 um from a group, against 100 um, and groups in the bank channels
+       could sit under the bank registers, which are placed by pin.
+     - medium
+     - groups on a staggered lattice with a greedy cover of what it leaves
+       out of reach, about 2% of the cell area; channel groups only on
+       rows left free after the bank registers are placed
+     - floorplan check on each final layout: every register within 100 um
+       of a group

@@ -9,11 +9,36 @@ interface specification.
 Hand-off views
 ==============
 
-Both steppings are handed over. ``make views`` builds the A stepping's views
-into ``build/flow/handoff/``, and ``make views-b`` builds the B stepping's
-into ``build/eco_b/handoff/``, from the ECO on the routed A database. The
-file names are the same in both folders. Nothing in either folder is
-committed, because both rebuild from the repository.
+Four configurations are handed over: the steppings A and B, and their
+metal revision 1, A1 and B1, in which BLANKED_WORDS holds at 65,535
+instead of wrapping (interface specification, register map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - command
+     - folder
+     - built from
+   * - A
+     - ``make views``
+     - ``build/flow/handoff/``
+     - the RTL
+   * - B
+     - ``make views-b``
+     - ``build/eco_b/handoff/``
+     - an ECO on the routed A database
+   * - A1
+     - ``make views-a1``
+     - ``build/eco_a1/handoff/``
+     - a metal-only ECO on the routed A database
+   * - B1
+     - ``make views-b1``
+     - ``build/eco_b1/handoff/``
+     - a metal-only ECO on the routed B database
+
+The file names are the same in every folder. Nothing in them is committed,
+because all rebuild from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +59,25 @@ committed, because both rebuild from the repository.
      - ``exseq_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
    * - constraints
      - ``exseq_slice_func.sdc`` and ``exseq_slice_shift.sdc``, with the B
-       stepping's 60 ps hold uncertainty and 0.8 ns transition limit in its
-       own folder
+       stepping's 60 ps hold uncertainty and 0.8 ns transition limit in the
+       B and B1 folders
+   * - spare cells
+     - ``exseq_slice_spares.csv``: group, instance, cell, place and
+       orientation of every spare cell, so that a later metal change can be
+       planned from the views alone
 
 The B stepping keeps the A stepping's outline, pins, pin order, grid and
 clock tree, so the pin order below serves both. Its timing views,
 parasitics and the antenna figures of a few pins in its abstract differ by
 the ECO's hold buffers and resized cells, so each stepping's own views must
 be used.
+
+A1 and B1 change nothing that the chip sees at the pins: the outline, pins,
+pin order, grid, clock tree and every cell's place and size are those of A
+and B, and only Metal1 to Metal5 wiring and vias differ. What changes for
+the chip is the timing views and parasitics, which include the new logic,
+and the spare cell list, in which 13 cells of two groups are no longer free.
+The netlists differ by those connections.
 
 Outline, supplies and layers
 ============================
@@ -123,6 +159,13 @@ not checked in the block, or rests on an assumption about the chip.
   width and spacing as signal nets and no shielding. Crosstalk was not
   analysed, on the clocks or on any other net. The chip's timing with
   crosstalk, if it runs one, must include the block's nets.
+- Reset nets and crosstalk. The synchronized resets reach their registers
+  through planned buffer trees that the flow holds against later repairs.
+  The router's own estimate, which no sign-off check reads, flags 7 of their
+  nets, up to the core reset's upper levels, where switching neighbours
+  could move the wire by up to 0.73 of the supply. A pulse of that size on
+  an asynchronous reset would clear registers, so the chip's crosstalk
+  analysis, if it runs one, must cover these nets.
 
 Using four slices
 =================

@@ -358,6 +358,13 @@ Addresses are in hexadecimal. Staged registers are read back as written.
 Staged registers and ENABLE_* take effect only through a commit and an
 enable transfer. A write to a read-only address is ignored.
 
+FRAME_COUNT follows the frame number. DROPPED_ROWS, BLANKED_WORDS and
+LATE_COMMITS count by one for each event and are cleared by a core reset.
+In revisions A and B every counter wraps from 65,535 to 0. In revisions A1
+and B1 (metal revision 1) BLANKED_WORDS holds at 65,535 once it gets there,
+until a core reset, and the other three still wrap. A ring read returns the
+last copy that crossed from the core in either revision.
+
 Transfers and their order
 -------------------------
 

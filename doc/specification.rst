@@ -194,7 +194,9 @@ Status
 ------
 
 FRAME_COUNT, DROPPED_ROWS, BLANKED_WORDS and LATE_COMMITS are 16-bit
-wrapping counters in the core, cleared by a core reset. The core sends them to the ring as
+counters in the core, cleared by a core reset. They wrap, except
+BLANKED_WORDS from metal revision 1 on, which holds at 65,535 (see
+Revisions). The core sends them to the ring as
 repeated transfers, and ring reads return the last copy that arrived, which
 is at most 20 ``clk_ring`` cycles old while both domains run. A ring reset
 clears the copies until the next transfer.
@@ -494,6 +496,90 @@ One change followed the freeze, for finding F2 of the design review. The raster
 writer's bad-flag lookup and the output FIFO's read index are held inside
 their arrays, so that no state reads past an array's end. The change adds no
 storage and leaves the function at the ports and the outline as they were.
+
+Spare cells
+-----------
+
+A late change must be possible in metal alone, so the base layout of both
+steppings carries groups of spare cells. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - instances
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - ``inv_0``, ``inv_1``
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_2``
+     - ``buf_0``, ``buf_1``
+   * - 2 x ``sg13g2_nand2_1``, 2 x ``sg13g2_nor2_1``
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - ``nand4``, ``nor4``
+   * - ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``
+     - ``aoi22``, ``mux``
+   * - ``sg13g2_dfrbpq_1`` (a register with reset, not a scan flop)
+     - ``reg``
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ``tielo``, ``tiehi``
+
+Instances are named ``spare_gNNN_`` and the role. Every input sits on the
+group's own ``tielo``, except the register's reset, which sits on its
+``tiehi``, so the register is held with its clock low and its reset
+released. Outputs are left open. A group is one row 45.6 um long and takes
+172 um2. The cells are inserted after the scan swap and before global
+placement, fixed and marked do-not-touch, so no spare is on a scan chain,
+the clock tree or any repair.
+
+Groups stand on a staggered lattice of 195 x 150 um over the standard-cell
+rows, with a second lattice point in each cell within 300 um of the inside
+corner, where the aligner, the generator's loop and the output FIFO sit.
+Each point takes the nearest free place within 25 um, on rows left free once
+the bank registers are placed. Row samples that the lattice leaves more than
+93 um from a group, beside the memories and in their channels, are then
+covered greedily. With samples 10 um apart on every second row, every place
+a register can take is within 100 um of a group, which the floorplan check
+measures on each final layout.
+
+On the release 1.1 base this gives 116 groups, 1,740 cells and 19,995 um2,
+about 2.3% of the standard-cell area. The starting utilization of 52% is
+still measured from the synthesized netlist at the floorplan; spares, like
+tie cells, scan and the clock tree, come after it, and the outline is
+unchanged.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - from
+     - BLANKED_WORDS
+   * - A
+     - the RTL freeze
+     - wraps from 65,535 to 0
+   * - B
+     - A, by an ECO for extended temperature
+     - wraps from 65,535 to 0
+   * - A1
+     - A, metal revision 1
+     - holds at 65,535
+   * - B1
+     - B, metal revision 1
+     - holds at 65,535
+
+Metal revision 1 changes BLANKED_WORDS alone: it stops at 65,535 until a
+core reset clears it, and its ring copy follows as before. The frozen RTL
+stays as it is. The change to the RTL, the model and the bench is a patch,
+which the build applies to a copy (``eco/revision1.patch``). The layout
+change is one ECO script that runs on the routed database of A or B. It
+finds the counter's registers and its increment request by query and builds
+the saturation from two spare groups next to the counter: two NAND4 and two
+NAND2-NAND2-NOR2 quarters with inverters detect 65,535, a NOR4 joins them,
+and a NOR2 with the inverted request gates the increment. The ECO adds,
+removes, moves and resizes no cell, fill and tie cells included, and changes
+only Metal1 to Metal5 and their vias.
 
 Budgets
 =======
