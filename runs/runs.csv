@@ -14,3 +14,8 @@ route-6,sign-off (A),1.60,0,0.06,,,,0cd175f,notch obstructions on the outline of
 route-7,sign-off (A),1.566,0,0.071,,0,862279,6e1a550,SIGNOFF PASS with extra DRC rules; one tie cell a pin (7132); figures recorded in signoff.csv
 eco-b-2,sign-off (B),1.571,0,0.071,,0,863624,6e1a550,SIGNOFF PASS exseq_slice_b; 159 added; 85 resized; 20 moved (0.045%); figures recorded
 clean-2,sign-off of both steppings from an empty build (release bars),1.566,0,0.071,,0,862279,6e346e0,SIGNOFF PASS exseq_slice and exseq_slice_b under --release; record 18 and 19 of 19 equal; own checks and both equivalence jobs pass; 33 min
+route-8,sign-off (A),1.607,0,0.078,,0,883446,37708ad,SIGNOFF PASS with extra DRC rules; 116 spare groups (19995 um2); planned reset trees (core depth 22 to 7); figures recorded
+eco-b-3,sign-off (B),1.607,0,0.069,,0,884814,37708ad,SIGNOFF PASS exseq_slice_b with extra DRC rules; 173 added; 41 resized; 7 moved (0.015%); spares untouched; figures recorded
+metal-a1-1,sign-off (A1),1.607,0,0.078,,0,883446,37708ad,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells of 2 groups; 32 nets rerouted; no cell added moved or resized; figures recorded
+metal-b1-1,sign-off (B1),1.607,0,0.069,,0,884814,37708ad,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells of 2 groups; 32 nets rerouted; no cell added moved or resized; figures recorded
+clean-3,sign-off of all four configurations from an empty build (release bars),1.607,0,0.069,,0,883446,ed17e31,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; own checks and all equivalence jobs pass; 68 min

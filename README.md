@@ -7,69 +7,92 @@ column that the tilted array sees, with per-phase dose blanking and per-block
 column enables. It is one flat block in IHP SG13G2 at 118 MHz, with nine
 SRAMs on an L-shaped outline. The specification is in `doc/`.
 
-![Routed layout, run route-7](runs/route-7.png)
+![Routed layout of the A stepping, run route-8](runs/route-8.png)
 
-**Status: release 1.0, commit 6e346e0 (tag `v1.0`).** One `make release` (that is,
-`make signoff` with the release bars) from a fresh clone with an empty build
-folder, run clean-2 on commit 6e346e0, rebuilt both steppings and ended in
-SIGNOFF PASS for each: the A stepping (`exseq_slice`) and the B stepping
-(`exseq_slice_b`, an ECO script on the routed A database). The equivalence
-jobs and the project's own checks passed on both layouts. Nothing is open in
-`signoff/pending` or `tb/pending`. The release bars leave out the kit's extra
-DRC rules at this size; the whole runs with those rules, route-7 and
-eco-b-2 on commit 6e1a550, passed as well and gave the same figures.
+**Status: release 1.1, commit ed17e31.** One `make release` (that is, `make
+signoff` with the release bars) from a fresh clone with an empty build
+folder, run clean-3 on commit ed17e31, rebuilt all four configurations and
+ended in SIGNOFF PASS for each: the A stepping (`exseq_slice`), the B
+stepping (`exseq_slice_b`, an ECO on the routed A database), and metal
+revision 1 of each, A1 (`exseq_slice_a1`) and B1 (`exseq_slice_b1`), in
+which BLANKED_WORDS holds at 65,535 instead of wrapping. The equivalence
+jobs and the project's own checks passed on all four layouts. Nothing is
+open in `signoff/pending` or `tb/pending`. The release bars leave out the
+kit's extra DRC rules at this size; whole runs with those rules on the same
+layouts (route-8, eco-b-3, metal-a1-1, metal-b1-1, built from commit
+37708ad) passed first and recorded the figures in `runs/signoff.csv`.
+Release 1.0 (commit 6e346e0) stays buildable from its commit.
 
-Closed in release 1.0: the bench run `wrap` crosses the 4,096-row wrap, the
-RTL reads no array past its end and the equivalence jobs use the strict x
-setting, the integration notes list what the chip must check, and the locked
-limits hold the frozen outline's bounding box as a goal. Open: nothing that
-sign-off judges. Not checked by this block, and listed for the chip in the
-integration notes: metal density, the SRAMs' insides, the IR drop from the
-chip's real feed points, and crosstalk.
+Closed in release 1.1:
+
+- The base layout of both steppings carries 116 groups of spare cells
+  (1,740 cells, 19,995 um2, 2.3% of the cell area), fixed and do-not-touch,
+  with every register within 100 um of a group (94.0 um at most).
+- Metal revision 1 is one ECO script that runs on the routed A or B
+  database and uses 13 spare cells of two groups. It adds, removes, moves
+  and resizes no cell and changes only Metal1 to Metal5 and their vias.
+  The RTL, model and bench change is a patch applied to a copy.
+- The bench run rows drives BLANKED_WORDS past 65,535 (24 frames with every
+  row bad) and reads it over the ring: the base RTL wraps, the revision 1
+  RTL holds at 65,535.
+- The synchronized resets reach their registers through planned buffer
+  trees (core reset 7 levels deep instead of up to 22 repair buffers,
+  release spread 0.59 ns instead of 3.97 ns, recovery +5.52 ns instead of
+  +2.59 ns).
+
+Open: nothing that sign-off judges. Not checked by this block, and listed
+for the chip in the integration notes: metal density, the SRAMs' insides,
+the IR drop from the chip's real feed points, and crosstalk. The router's
+own crosstalk estimate flags 7 of the reset trees' nets (up to 0.73 of the
+supply); three attempts to clear it are in run record route-8, and none
+went in.
 
 ## Targets
 
-Figures are those of run clean-2 (commit 6e346e0), which equal those of
-route-7 and eco-b-2.
+Figures are those of run clean-3 (commit ed17e31), which equal those of the
+whole runs route-8, eco-b-3, metal-a1-1 and metal-b1-1.
 
-| target | specification | measured |
-|---|---|---|
-| cells (estimate) | about 30,000 | 29,956 after synthesis |
-| frame time | 3,072 to 3,136 cycles | 3,072 (bench workload) |
-| block request to first word | 9 cycles at most | 8 (bench latency) |
-| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.566 ns worst setup slack |
-| setup at typical and fast | met | +3.04 / +3.39 ns |
-| hold at slow / typical / fast, 40 ps uncertainty | met | +0.178 / +0.114 / +0.071 ns |
-| port budgets (raster 4.2, formatter 3.0, ring 22 ns) | met | met (sdc, slack and clocks checks) |
-| maximum transition on core nets | 1.2 ns | met (electrical check) |
-| hold buffers | under 8% of cell area | 1.31% (720 cells) |
-| starting utilization of the L | 52% | 52.0% at the floorplan |
-| die area (frozen outline's bounding box) | at most 4,455,600 um2 | 4,455,600 um2 |
-| static IR drop per rail | 3% | 0.065% at 54.2 mW, fed over the TopMetal1 pins |
-| router violations, DRC, LVS | none | 0, 0, clean |
-| RTL line and branch coverage | 90% | 100% and 98.9% |
-| mutants caught, all and control | 85% and 70% | 90% and 95% |
+| target | specification | A | A1 |
+|---|---|---|---|
+| cells (estimate) | about 30,000 | 29,956 after synthesis | A's cells (30,781 in the reference synthesis of the patched RTL) |
+| frame time | 3,072 to 3,136 cycles | 3,072 | 3,072 |
+| block request to first word | 9 cycles at most | 8 | 8 |
+| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.607 ns worst setup slack | +1.607 ns |
+| setup at typical and fast | met | +2.995 / +3.359 ns | +2.997 / +3.360 ns |
+| hold at slow / typical / fast, 40 ps uncertainty | met | +0.220 / +0.136 / +0.078 ns | +0.220 / +0.136 / +0.078 ns |
+| port budgets (raster 4.2, formatter 3.0, ring 22 ns) | met | met | met |
+| maximum transition on core nets | 1.2 ns | 0.954 ns | 0.954 ns |
+| hold buffers | under 8% of cell area | 1.33% (761 cells) | 1.33% |
+| starting utilization of the L | 52% | 52.0% at the floorplan | as A |
+| die area (frozen outline's bounding box) | at most 4,455,600 um2 | 4,455,600 um2 | 4,455,600 um2 |
+| static IR drop per rail | 3% | 0.059% at 54.7 mW | 0.059% at 54.7 mW |
+| router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| RTL line and branch coverage | 90% | 100% and 98.9% | 100% and 98.9% |
+| mutants caught, all and control | 85% and 70% | 90% and 95% | 90% and 95% |
+| spare groups, every register within | 100 um | 116 groups, 94.0 um | as A, 13 cells in use |
+| cells added, moved, resized by the metal ECO | none | | 0, 0, 0 |
 
-B stepping targets, from the same run:
+| target | specification | B | B1 |
+|---|---|---|---|
+| hold with 60 ps uncertainty, fast / slow | met | +0.069 / +0.276 ns | +0.069 / +0.276 ns |
+| maximum transition on core nets | 0.8 ns | 0.664 ns | 0.664 ns |
+| setup at slow | met | +1.607 ns | +1.607 ns |
+| hold buffers | under 8% of cell area | 1.42% (875 cells) | 1.42% |
+| cells moved | at most 3% | 7 of 47,082 (0.015%) | 0 |
+| cells added, moved, resized by the metal ECO | none | | 0, 0, 0 |
+| equivalence | proved | to the frozen RTL | to the patched RTL |
 
-| target | specification | measured |
-|---|---|---|
-| hold with 60 ps uncertainty, fast / slow | met | +0.071 / +0.240 ns |
-| maximum transition on core nets | 0.8 ns | 0.750 ns worst (0 pins over 0.8) |
-| setup at slow | met | +1.571 ns |
-| hold buffers | under 8% of cell area | 1.41% (834 cells) |
-| cells moved | at most 3% | 20 of 44,976 (0.044%) |
-| equivalence to the frozen RTL | proved | proved (equivalence job and sign-off's rtl check) |
+A1 and B1 keep the base layers, ports, pins, pin order, outline, clock tree
+and TopMetal1 grid of A and B, which sign-off's frozen check confirms. The
+0.8 ns limit of B and B1 binds through their constraints, which sign-off's
+electrical check reads: the locked limits file already sets the transition
+key, and an included file can't set it again.
 
-The 0.8 ns limit binds through the B stepping's constraints, which the
-sign-off's electrical check reads: the locked limits file already sets the
-transition key, and an included file can't set it again.
-
-The sign-off command's own utilisation figure (48.2%) counts the notch in
-the core area; the L's utilization is the project's floorplan check. Of the
-four branches that the bench leaves uncovered, three are the out-of-range
-arms of the index guards in the raster writer and the output FIFO, which no
-legal input reaches, and one is the reset synchronizers' test-mode bypass.
+The sign-off command's own utilisation figure counts the notch in the core
+area; the L's utilization is the project's floorplan check. Of the four
+branches that the bench leaves uncovered, three are the out-of-range arms of
+the index guards in the raster writer and the output FIFO, which no legal
+input reaches, and one is the reset synchronizers' test-mode bypass.
 
 ## Use
 
@@ -79,15 +102,22 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off front end (lock, design, bench, coverage, mutants), the
 flow through global placement with its checks and the equivalence proof of
-the placed netlist, and the early sign-off on the placed layout. Other
-targets: `make synth`, `make floorplan`, `make place`, `make route`,
-`make views` (hand-off views), `make checks` (the project's own checks on the
-final layout), `make eco-b` and `make views-b` (the B stepping), and
-`make signoff`, which rebuilds what changed in both steppings, runs the
-sign-off command on each and then the project's checks, and `make release`,
-the same under the release bars. A stage runs again only when
-the content of its inputs changes. `build/` may be a link to a cache
-folder; it is never committed.
+the placed netlist, the X-after-reset and scan flush checks, the spare
+registers' skips each seen to fail on a register that is not a spare, the
+bench run that holds the saturation case on the base RTL and on the
+revision 1 copy (and the base RTL failing the revision 1 expectations), and
+the early sign-off on the placed layout. It does not route, so A1 and B1 are
+judged by `make signoff` alone. Other targets: `make synth`, `make
+floorplan`, `make place`, `make route`, `make views` (hand-off views), `make
+checks` (the project's own checks on the final layout), `make
+checks-selftest` (each of those checks failing on a bad input), `make eco-b`
+and `make views-b` (the B stepping), `make revision1` (the patched copy),
+`make eco-a1`, `make eco-b1`, `make views-a1` and `make views-b1` (metal
+revision 1), and `make signoff`, which rebuilds what changed in all four
+configurations, runs the sign-off command on each and then the project's
+checks, and `make release`, the same under the release bars. A stage runs
+again only when the content of its inputs changes. `build/` may be a link to
+a cache folder; it is never committed.
 
 ## Tools
 
@@ -108,8 +138,9 @@ folder; it is never committed.
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | layout stages in OpenROAD Tcl |
 | `tools/` | tool command lines, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of both steppings, locked limits |
-| `eco/` | the B stepping's ECO script and its make rules |
-| `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival), CI sequence |
+| `signoff/` | sign-off configurations of A, B, A1 and B1, locked limits |
+| `eco/` | the B stepping's ECO, metal revision 1 (patch, ECO script) and their make rules |
+| `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival, reset distribution, spare reach), CI sequence |
+| `tests/` | benches and bad inputs of the own checks |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
