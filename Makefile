@@ -4,6 +4,9 @@ include eco/eco.mk
 include eco/revision1.mk
 include eco/metal.mk
 
+# A stage that fails leaves no result behind.
+.DELETE_ON_ERROR:
+
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -79,7 +82,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/detail
 
 # CLOCK TREE AND ROUTING
 $(STAMPS)/cts: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl flow/net_classes.tcl $(FUNC_SDC))
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(BUILD)/6_cts.log)
@@ -97,10 +100,13 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(LAYOUT_ENV) $(call layout,flow/detail_route.tcl,$(BUILD)/8_route.log)
 
 $(STAMPS)/final: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl \
+		flow/net_classes.tcl tools/crosstalk.tcl $(FUNC_SDC))
 
+# The crosstalk estimate stops the flow on a flagged clock or reset net.
 $(BUILD)/9_final.odb: $(STAMPS)/final
 	$(LAYOUT_ENV) $(call layout,flow/final.tcl,$(BUILD)/9_final.log)
+	$(LAYOUT_ENV) STAGE=final $(call layout,flow/crosstalk.tcl,$(BUILD)/9_final.crosstalk.log)
 
 # GDS AND HAND-OFF VIEWS
 PYTHON_EXE ?= python3

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/../flow/net_classes.tcl
 set start $::env(START)
 read_timing_views
 read_db $start/9_final.odb
@@ -96,6 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # Transition, constant trees, hold and setup. No repair moves cells for wire length, since the
     # ECO may move only what it adds or resizes. The hold margin leaves room for the difference
     # between the flow's extraction and sign-off's.
+    set lifted [lift_rules]
     repair_design -slew_margin $slew_margin
     set constant_resized 0
     foreach inst [lreverse [dict keys $constant_trees]] {
@@ -119,6 +121,7 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set changed $inst 1
         }
     }
+    restore_rules $lifted
     puts "REPORT round $round: [dict size $changed] cells new or resized, $constant_resized steps up in constant trees"
     if {![dict size $changed]} {
         global_route -end_incremental
@@ -226,6 +229,9 @@ write_parasitics
 
 report_clock_skew
 source [file dirname [info script]]/../flow/report.tcl
+puts "REPORT ruled nets [write_rules $results/9_final.rules], held nets [write_held_nets $results/9_final.held]"
+report_clock_wires
+
 
 # The equivalence check compares a copy without the scan outputs, which the RTL ties low.
 foreach bterm [$block getBTerms] {

@@ -44,10 +44,11 @@ $(ECO_START)/9_final.odb: $(ECO_STAMPS)/start
 # ECO
 $(ECO_STAMPS)/eco: $(ECO_START)/9_final.odb FORCE
 	$(call eco_stamp,$(ECO_START)/9_final.def eco/b_stepping.tcl flow/setup.tcl flow/report.tcl flow/report_brief.tcl \
-		constraints/func.sdc $(ECO_FUNC_SDC))
+		constraints/func.sdc $(ECO_FUNC_SDC) flow/net_classes.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl tools/crosstalk.tcl)
 
 $(ECO_B)/9_final.odb: $(ECO_STAMPS)/eco
 	RESULTS=$(ECO_B) START=$(ECO_START) SDC=$(ECO_FUNC_SDC) $(call layout,eco/b_stepping.tcl,$(ECO_B)/9_final.log)
+	RESULTS=$(ECO_B) SDC=$(ECO_FUNC_SDC) STAGE=eco_b $(call layout,flow/crosstalk.tcl,$(ECO_B)/9_final.crosstalk.log)
 
 # GDS
 $(ECO_STAMPS)/gds: $(ECO_B)/9_final.odb FORCE

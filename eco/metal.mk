@@ -27,20 +27,28 @@ views-$(1): build/eco_$(1)/handoff/exseq_slice.gds
 equiv-$(1): build/eco_$(1)/equiv/passed
 
 build/eco_$(1)/stamps/start: $(2)/9_final.odb FORCE
-	$$(call eco_stamp,$(2)/9_final.def $(2)/9_final.v $(2)/9_final_slow.spef $(2)/9_final_fast.spef $(2)/9_final.spef)
+	$$(call eco_stamp,$(2)/9_final.def $(2)/9_final.v $(2)/9_final_slow.spef $(2)/9_final_fast.spef $(2)/9_final.spef \
+		$(2)/9_final.held $(2)/9_final.rules)
 
 build/eco_$(1)/start/9_final.odb: build/eco_$(1)/stamps/start
 	rm -rf build/eco_$(1)/start
 	mkdir -p build/eco_$(1)/start
-	cp $(2)/9_final.def $(2)/9_final.v $(2)/9_final_slow.spef $(2)/9_final_fast.spef $(2)/9_final.spef build/eco_$(1)/start/
+	cp $(2)/9_final.def $(2)/9_final.v $(2)/9_final_slow.spef $(2)/9_final_fast.spef $(2)/9_final.spef \
+		$(2)/9_final.held $(2)/9_final.rules build/eco_$(1)/start/
 	cp -r $(3) build/eco_$(1)/start/stages
 	cp $(2)/9_final.odb $$@
 
 build/eco_$(1)/stamps/eco: build/eco_$(1)/start/9_final.odb FORCE
-	$$(call eco_stamp,build/eco_$(1)/start/9_final.def eco/revision1.tcl flow/setup.tcl flow/report.tcl $(4))
+	$$(call eco_stamp,build/eco_$(1)/start/9_final.def eco/revision1.tcl flow/setup.tcl flow/report.tcl $(4) \
+		flow/net_classes.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl tools/crosstalk.tcl scripts/held_wires.py)
 
+# Clock and reset nets must keep their wires and rules exactly.
 build/eco_$(1)/9_final.odb: build/eco_$(1)/stamps/eco
 	RESULTS=build/eco_$(1) START=build/eco_$(1)/start SDC=$(4) $$(call layout,eco/revision1.tcl,build/eco_$(1)/9_final.log)
+	RESULTS=build/eco_$(1) SDC=$(4) STAGE=revision1_$(1) $$(call layout,flow/crosstalk.tcl,build/eco_$(1)/9_final.crosstalk.log)
+	python3 scripts/held_wires.py build/eco_$(1)/start/9_final.def build/eco_$(1)/9_final.def \
+		build/eco_$(1)/start/9_final.held > build/eco_$(1)/held_wires.log || { cat build/eco_$(1)/held_wires.log; exit 1; }
+	cmp build/eco_$(1)/start/9_final.rules build/eco_$(1)/9_final.rules
 
 build/eco_$(1)/stamps/gds: build/eco_$(1)/9_final.odb FORCE
 	$$(call eco_stamp,build/eco_$(1)/9_final.def flow/merge_gds.py)

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/../flow/net_classes.tcl
 set start $::env(START)
 read_timing_views
 read_db $start/9_final.odb
@@ -254,6 +255,9 @@ report_checks -path_delay max -through [get_nets blanked_words_request_gated] -c
 report_checks -path_delay min -through [get_nets blanked_words_request_gated] -corner fast
 report_clock_skew
 source [file dirname [info script]]/../flow/report.tcl
+puts "REPORT ruled nets [write_rules $results/9_final.rules], held nets [write_held_nets $results/9_final.held]"
+report_clock_wires
+
 
 # The equivalence check compares a copy without the scan outputs, which the RTL ties low.
 foreach bterm [$block getBTerms] {

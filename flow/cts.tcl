@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 
 # TREES
 # The Liberty fanout limit of 8 holds on the tree too. The bound on skew keeps the builder from
-# spending skew on data paths, which would move the port registers away from the mean. Clock nets
-# keep the default routing rule, because the ways past the column enable bank have no tracks to spare.
+# spending skew on data paths, which would move the port registers away from the mean. The builder
+# assigns no routing rule, since the rules go on by name after the last repair below.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 
@@ -160,6 +160,13 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
 detailed_placement
 check_placement
+
+# ROUTING RULES
+# Assigned after the last repair that sizes or buffers the trees, since repairs on ruled clock nets
+# were seen to stop the router.
+source [file dirname [info script]]/net_classes.tcl
+assign_rules
+write_rules $results/6_cts.rules
 
 save_stage 6_cts
 report_clock_skew

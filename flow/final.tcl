@@ -28,3 +28,6 @@ dict for {corner scale} $rc_spread {
 
 report_clock_skew
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/net_classes.tcl
+puts "REPORT ruled nets [write_rules $results/9_final.rules], held nets [write_held_nets $results/9_final.held]"
+report_clock_wires

@@ -74,6 +74,7 @@ puts "REPORT antenna nets [check_antennas]"
 
 check_placement
 save_stage 7_groute
+write_guides $results/7_groute.guide
 
 estimate_parasitics -global_routing
 source [file dirname [info script]]/report.tcl

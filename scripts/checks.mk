@@ -29,9 +29,10 @@ CLOCK_SPEF_typ ?= $(call FINAL_SPEF,)
 CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
-	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad
+	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
+	ruled-list ruled-list-bad congestion crosstalk-bad
 checks: xprop scan-flush hold-share clock-report spare-reach reset-report
-checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad \
+checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
 	spare-skips-bad reset-report-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
@@ -226,3 +227,61 @@ spare-skips-bad:
 	else echo "spare-skips-bad: unclocked-register check FAIL, it failed for another reason (log $(SPARE_BAD)/checks.log)"; exit 1; fi
 
 .DEFAULT_GOAL := $(goal_before_checks)
+
+# ROUTING RULES
+# The nets that carry a rule on each final layout against the list that the flow assigned on A.
+RULED_REFERENCE ?= build/flow/6_cts.rules
+RULED_LAYOUTS ?= $(wildcard build/flow/9_final.def build/eco_b/9_final.def build/eco_a1/9_final.def build/eco_b1/9_final.def)
+ruled-list:
+	@test -f $(RULED_REFERENCE) || { echo "ruled-list: FAIL, no list $(RULED_REFERENCE)"; exit 1; }
+	@test -n "$(RULED_LAYOUTS)" || { echo "ruled-list: FAIL, no final layout"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/ruled_nets.py $(RULED_REFERENCE) $(RULED_LAYOUTS) > $(CHECKS)/ruled_list.log 2>&1; then \
+		cat $(CHECKS)/ruled_list.log; echo "ruled-list: PASS, $(words $(RULED_LAYOUTS)) layouts"; \
+	else cat $(CHECKS)/ruled_list.log; echo "ruled-list: FAIL (log $(CHECKS)/ruled_list.log)"; exit 1; fi
+
+# A copy of the A layout with the rule taken off its first ruled clock net
+ruled-list-bad:
+	@mkdir -p $(CHECKS)/ruled_bad
+	@test -f build/flow/9_final.def || { echo "ruled-list-bad: FAIL, no final layout build/flow/9_final.def"; exit 1; }
+	@awk '!done && /NONDEFAULTRULE clock_rule/ { sub(/ \+ NONDEFAULTRULE clock_rule/, ""); done = 1 } { print }' \
+		build/flow/9_final.def > $(CHECKS)/ruled_bad/bad.def
+	@if python3 scripts/ruled_nets.py $(RULED_REFERENCE) $(CHECKS)/ruled_bad/bad.def > $(CHECKS)/ruled_bad/check.log 2>&1; then \
+		echo "ruled-list-bad: FAIL, the check passed a layout with one rule removed"; exit 1; \
+	elif grep -q 'lost or changed their rule' $(CHECKS)/ruled_bad/check.log; then \
+		echo "ruled-list-bad: PASS, $$(grep -m1 FAIL $(CHECKS)/ruled_bad/check.log)"; \
+	else echo "ruled-list-bad: FAIL, the check failed for another reason (log $(CHECKS)/ruled_bad/check.log)"; exit 1; fi
+
+# CONGESTION BY REGION
+# Global-route demand at the bank channel mouths, the inside corner and past the column enable bank.
+congestion:
+	@test -f $(CHECK_FLOW)/7_groute.guide || { echo "congestion: FAIL, no guides $(CHECK_FLOW)/7_groute.guide"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@python3 scripts/region_congestion.py $(CHECK_FLOW)/7_groute.def $(CHECK_FLOW)/7_groute.guide \
+		--rules $(CHECK_FLOW)/6_cts.rules | tee $(CHECKS)/congestion.rpt
+
+# CROSSTALK ESTIMATE
+# The base flow's last stage, the B stepping's ECO and the metal ECO must each stop on a copy of the
+# A layout whose upper reset tree buffers are cut to the smallest size at global route.
+BAD_CROSSTALK = $(CHECKS)/crosstalk_bad
+# stops_on_crosstalk(label, folder, stage script, constraints, start): the stage must pass and the estimate stop
+define stops_on_crosstalk
+	@RESULTS=$(BAD_CROSSTALK)/$(2) START=$(5) SDC=$(4) $(call layout,$(3),$(BAD_CROSSTALK)/$(2).log) || \
+		{ echo "crosstalk-bad: FAIL, $(1) stopped before the estimate (log $(BAD_CROSSTALK)/$(2).log)"; exit 1; }
+	@if RESULTS=$(BAD_CROSSTALK)/$(2) SDC=$(4) STAGE=$(2) $(call layout,flow/crosstalk.tcl,$(BAD_CROSSTALK)/$(2)_crosstalk.log); then \
+		echo "crosstalk-bad: FAIL, the estimate passed $(1) with the weakened reset tree"; exit 1; \
+	elif grep -q 'crosstalk: .* has flagged clock or reset nets' $(BAD_CROSSTALK)/$(2)_crosstalk.log; then \
+		echo "crosstalk-bad: PASS, $(1) stopped: $$(grep -m1 -o 'crosstalk: .* has flagged.*' $(BAD_CROSSTALK)/$(2)_crosstalk.log | cut -c1-160)"; \
+	else echo "crosstalk-bad: FAIL, the estimate on $(1) stopped for another reason (log $(BAD_CROSSTALK)/$(2)_crosstalk.log)"; exit 1; fi
+endef
+
+crosstalk-bad:
+	@rm -rf $(BAD_CROSSTALK) && mkdir -p $(BAD_CROSSTALK)
+	@test -f build/flow/7_groute.odb || { echo "crosstalk-bad: FAIL, no global route build/flow/7_groute.odb"; exit 1; }
+	@RESULTS=$(BAD_CROSSTALK)/route START=build/flow STAGE=7_groute SDC=constraints/func.sdc \
+		$(call layout,tests/crosstalk_bad.tcl,$(BAD_CROSSTALK)/copy.log)
+	@RESULTS=$(BAD_CROSSTALK)/route SDC=constraints/func.sdc \
+		$(call layout,flow/detail_route.tcl,$(BAD_CROSSTALK)/detail_route.log)
+	$(call stops_on_crosstalk,the base flow,route,flow/final.tcl,constraints/func.sdc,)
+	$(call stops_on_crosstalk,the B stepping's ECO,eco_b,eco/b_stepping.tcl,constraints/b/func.sdc,$(BAD_CROSSTALK)/route)
+	$(call stops_on_crosstalk,the metal ECO,revision1,eco/revision1.tcl,constraints/func.sdc,$(BAD_CROSSTALK)/route)

@@ -77,6 +77,10 @@ foreach clock {clk_core clk_ring} {
         }
     }
     if {[llength $registers] == 0} { lappend empty "$clock registers" }
+    if {$clock eq "clk_core" && [llength $registers]} {
+        set core_mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+        set core_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+    }
     foreach {sinks values} [list registers $registers memories $macros] {
         if {[llength $values] > 0} {
             lappend lines [format "%-9s %-10s %s" $clock $sinks [summary $values]]
@@ -89,9 +93,68 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$placed_memories > 0 && $memory_pins == 0} { lappend empty "memory clock pins" }
 
+# MEMORY TAP LEAD
+# Each memory's clock pin against the mean arrival of the registers that drive its inputs, through
+# any buffers or delay cells.
+proc register_drivers {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+                set input [[$inst findITerm A] getNet]
+                if {$input ne "NULL"} { lappend queue $input }
+            }
+        }
+    }
+    return $found
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $memories} continue
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [register_drivers $net] { dict set drivers [$driver getName] $driver }
+    }
+    if {![dict size $drivers]} { fail "no register drives [$inst getName]" }
+    set arrivals {}
+    dict for {name driver} $drivers {
+        set arrival [get_property [get_pins -of_objects [get_cells [get_full_name [sta::find_instance $name]]] -filter "name == CLK"] arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+    }
+    set memory_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set lead [expr {$mean - $memory_arrival}]
+    lappend lines [format "lead      %-44s %4d registers %9.3f memory %9.3f lead %6.3f" [$inst getName] \
+        [llength $arrivals] $mean $memory_arrival $lead]
+    if {[info exists core_mean] && ($lead < 0.20 * $core_mean || $lead > 0.36 * $core_mean)} {
+        lappend misses [format "lead of %s %.3f ns outside 20%% to 36%% of the insertion delay" [$inst getName] $lead]
+    }
+}
+
+# LIMITS
+# The specification's limits, as shares of the clk_core insertion delay so that they hold at every
+# corner (at slow: skew 0.29 ns, lead 0.39 to 0.70 ns).
+if {[info exists core_mean]} {
+    if {$core_skew > 0.15 * $core_mean} {
+        lappend misses [format "clk_core skew %.3f ns over 15%% of the insertion delay %.3f ns" $core_skew $core_mean]
+    }
+    if {$core_mean > 2.2} { lappend misses [format "clk_core insertion delay %.3f ns over 2.2 ns" $core_mean] }
+}
+
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 if {[llength $empty] > 0} { fail "no clock pins found: [join $empty {, }]" }
+if {[info exists misses]} { fail [join $misses {; }] }
 exit 0
