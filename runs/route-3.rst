@@ -33,9 +33,8 @@ the flow's setup slack at slow fell to +0.82 ns (bank read data to
 as in the other channels. It now spans x 442 to 1,227 um and y 701 to
 766 um. That run is the one signed off.
 
-Global route after repair::
-
-    [INFO GRT-9010] 126 gcell edges exceed the adjusted capacity by 134 tracks; all have free tracks.
+After repair, global route left 126 gcell edges over their adjusted capacity, by 134 tracks in
+all, and every one of them with free tracks (the log line is among the tools' log excerpts).
 
 .. list-table::
    :header-rows: 1

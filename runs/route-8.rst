@@ -74,8 +74,9 @@ name and the parasitics' name map took one for the other. The buffers are now
 named ``*_buffer_*`` and the nets ``*_tree_*``.
 
 The router's repair warns that switching neighbours could move 7 of the held
-tree nets by up to 0.73 of the supply (``RSZ-9971``, worst
-``core_reset_tree_L5_2``), an estimate that no sign-off check reads. Three
+tree nets by up to 0.73 of the supply (worst ``core_reset_tree_L5_2``; the
+warning is among the tools' log excerpts), an estimate that no sign-off check
+reads. Three
 ways to clear it were tried at global route and none went in:
 
 - freeing the trees to the repair cleared the warning, but the repair cut
