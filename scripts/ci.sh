@@ -45,6 +45,15 @@ step spare_skips make spare-skips-bad
 # and the base RTL fails the patched expectations.
 step revision1 make bench-base-case bench-revision1 bench-revision1-cross
 
+# ROUTING RULES AND CROSSTALK
+# The A layout to its final stage, which ends with the crosstalk estimate, then the rules on its
+# nets against the list that the flow assigned, that comparison failing on a copy with one rule
+# removed, and the estimate stopping the base flow, the B stepping's ECO and the metal ECO on a
+# weakened reset tree.
+step route make final THREADS="$CORES"
+step ruled_list make ruled-list ruled-list-bad RULED_LAYOUTS=build/flow/9_final.def
+step crosstalk_bad make crosstalk-bad THREADS="$CORES"
+
 # EARLY SIGN-OFF
 step early signoff run signoff/exseq_slice.toml --early build/flow/4_global.def -j "$CORES" --out "$OUT/early"
 
