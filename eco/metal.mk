@@ -112,3 +112,13 @@ endef
 
 $(eval $(call revision1,a1,$(ECO_A),$(ECO_A)/synth/stages,constraints/func.sdc,flow/views.tcl))
 $(eval $(call revision1,b1,$(ECO_B),$(ECO_START)/stages,$(ECO_FUNC_SDC),eco/b_constraints.tcl))
+
+# X AFTER RESET ON THE PATCHED RTL
+# The check of the base RTL, run on the revision 1 copy with its own bench copy, once for A1 and B1.
+REV1_CHECKS = build/rev1_checks
+.PHONY: xprop-rev1
+xprop-rev1: revision1
+	@rm -rf $(REV1_CHECKS)/xprop
+	@$(call xprop_run,$(REV1_CHECKS)/xprop,$(REV1_RTL),$(REV1)/tests/xprop_tb.sv,xprop-rev1)
+
+signoff-a1: xprop-rev1

@@ -46,11 +46,12 @@ sim_verdict = \
 	fi
 
 # X PROPAGATION
-# xprop_run(folder, RTL files)
+# xprop_run(folder, RTL files[, bench, check name]): the bench defaults to tests/xprop_tb.sv and the
+# name to xprop
 xprop_run = mkdir -p $(1) && \
-	$(call simulate,xprop_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(2) tests/xprop_tb.sv,$(1)/sim.log); status=$$?; \
+	$(call simulate,xprop_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(2) $(or $(3),tests/xprop_tb.sv),$(1)/sim.log); status=$$?; \
 	grep '^XPROP:' $(1)/sim.log; \
-	$(call sim_verdict,xprop,$(1)/sim.log,XPROP)
+	$(call sim_verdict,$(or $(4),xprop),$(1)/sim.log,XPROP)
 
 xprop:
 	@rm -rf $(CHECKS)/xprop
