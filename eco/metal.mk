@@ -113,6 +113,24 @@ endef
 $(eval $(call revision1,a1,$(ECO_A),$(ECO_A)/synth/stages,constraints/func.sdc,flow/views.tcl))
 $(eval $(call revision1,b1,$(ECO_B),$(ECO_START)/stages,$(ECO_FUNC_SDC),eco/b_constraints.tcl))
 
+# A BAD A1 NETLIST
+# A copy of the A1 final netlist whose NOR2 gate before the ras_ready output register is an OR2, run
+# against the patched RTL as equiv-a1 runs the job, with a wall budget: the check must find the
+# difference. It judges the A1 netlist that exists and rebuilds nothing.
+A1_BAD = build/eco_a1/equiv_bad
+.PHONY: equiv-a1-bad
+equiv-a1-bad: revision1
+	@test -f build/eco_a1/9_final_functional.v && test -d build/eco_a1/start/stages || \
+		{ echo "equiv-a1-bad: FAIL, no A1 final netlist or its synthesis stages in build/eco_a1"; exit 1; }
+	rm -rf $(A1_BAD)
+	mkdir -p $(A1_BAD)/in
+	printf '%s\n' $(REV1_RTL) > $(A1_BAD)/rtl.f
+	$(call reference,$(A1_BAD)/rtl.f,$(A1_BAD)/in/reference.v)
+	python3 tests/ras_ready_bad.py build/eco_a1/9_final_functional.v $(A1_BAD)/in/final.v
+	cp -r build/eco_a1/start/stages $(A1_BAD)/in/stages
+	$(call bad_job,$(EQUIV_B_JOB),$(A1_BAD)/job.yaml)
+	@$(call equivalence_refuted,$$(realpath $(A1_BAD)),equiv-a1-bad)
+
 # X AFTER RESET ON THE PATCHED RTL
 # The check of the base RTL, run on the revision 1 copy with its own bench copy, once for A1 and B1.
 REV1_CHECKS = build/rev1_checks
