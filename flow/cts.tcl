@@ -19,12 +19,55 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# CLK_CORE TRUNK
+# The port sits on the south edge below the way past the column enable bank, and the builder put its
+# first branch point at the bank's east end, where global routing was over its adjusted capacity. The
+# trunk is placed first instead: a buffer at the port, one halfway to the bank and one above it, on
+# the middle line of the way between the bank and the east stack. Its nets are held, and the tree
+# is built below the last buffer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { set enable_box [$inst getBBox] }
+}
+set east_left [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] > [$enable_box xMax]} { set east_left [expr {min($east_left, [$box xMin])}] }
+}
+set port_box [[$block findBTerm clk_core] getBBox]
+set way_x [expr {([$enable_box xMax] + $east_left) / 2.0 / $dbu}]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set trunk [list [list $port_x 12.0] [list $way_x [expr {[$enable_box yMin] / 2.0 / $dbu}]] \
+    [list $way_x [expr {[$enable_box yMax] / double($dbu) + 80.0}]]]
+set loads [[$block findBTerm clk_core] getNet]
+foreach location $trunk index {0 1 2} {
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$loads getName]] \
+        -location $location -buffer_name clk_core_trunk_buffer_$index -net_name clk_core_trunk_$index]]
+    $inst rename clk_core_trunk_buffer_$index
+    set loads [[$inst findITerm X] getNet]
+}
+# Each insertion goes between the driver and the loads, so the nets take their names in order here.
+set net [[$block findBTerm clk_core] getNet]
+foreach index {0 1 2} {
+    set inst [$block findInst clk_core_trunk_buffer_$index]
+    $inst setDoNotTouch 1
+    if {[$net getName] ne "clk_core"} {
+        $net rename clk_core_trunk_[expr {$index - 1}]
+        $net setDoNotTouch 1
+    }
+    puts [format "TRUNK %s at %.1f %.1f um" [$inst getName] {*}[lmap value [$inst getLocation] { expr {$value / double($dbu)} }]]
+    set net [[$inst findITerm X] getNet]
+}
+$net rename clk_core_trunk_2
+detailed_placement
+
 # TREES
 # The Liberty fanout limit of 8 holds on the tree too. The bound on skew keeps the builder from
 # spending skew on data paths, which would move the port registers away from the mean. The builder
 # assigns no routing rule, since the rules go on by name after the last repair below.
+source [file dirname [info script]]/../tools/estimates.tcl
+use_extraction_estimates
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.08 -apply_ndr none
 
 # A clock with a handful of sinks can be left without a buffer, which sign-off counts as no tree.
 foreach clock {clk_core clk_ring} {

@@ -6,6 +6,12 @@
 # ands that join each with the other domain's reset for the handshake registers.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend memory_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
 
 proc is_buffer {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
 
@@ -70,6 +76,31 @@ proc span {points} {
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+# No vertical layer crosses a memory, so a net with loads above and below one runs round its end: up
+# to 5.8 times its span on the column enable bank. A cluster with loads straight above and below a
+# memory is therefore cut across that memory, at the cut nearest the proportional place that the
+# fanouts allow. Returns the count of points below the cut, or nothing.
+proc cut_across_memory {points low high middle} {
+    global memory_boxes
+    set best ""
+    foreach box $memory_boxes {
+        lassign $box left bottom right top
+        set below 0
+        set under 0
+        set over 0
+        foreach point $points {
+            lassign $point - x y
+            if {$y < ($bottom + $top) / 2.0} { incr below }
+            if {$x >= $left && $x <= $right} {
+                if {$y < $bottom} { incr under } elseif {$y > $top} { incr over }
+            }
+        }
+        if {!$under || !$over || $below < $low || $below > $high} continue
+        if {$best eq "" || abs($below - $middle) < abs($best - $middle)} { set best $below }
+    }
+    return $best
+}
+
 # Bisection across the longer side of the box into parts of at most capacity points each. The cut
 # goes into the widest gap within 15% of the proportional place, so that a cluster does not straddle
 # a memory or the notch.
@@ -86,6 +117,12 @@ proc split_points {points parts capacity} {
     set low [expr {max($first, $count - ($parts - $first) * $capacity)}]
     set high [expr {min($count - ($parts - $first), $first * $capacity)}]
     set cut [expr {min(max($middle, $low), $high)}]
+    set across [cut_across_memory $points $low $high $middle]
+    if {$across ne ""} {
+        set sorted [lsort -real -index 2 $points]
+        return [concat [split_points [lrange $sorted 0 [expr {$across - 1}]] $first $capacity] \
+            [split_points [lrange $sorted $across end] [expr {$parts - $first}] $capacity]]
+    }
     set reach [expr {int(0.15 * $count)}]
     set low [expr {max($low, $middle - $reach)}]
     set high [expr {min($high, $middle + $reach)}]
@@ -104,12 +141,13 @@ proc split_points {points parts capacity} {
 # Fanout of each level from the top. Every cluster of a level is cut into the same number of parts,
 # so every load sits at the same depth. A level whose widest cluster spans more than the limit is
 # halved, which keeps the long upper wires to two loads; below that, the fewest levels of at most 8
-# parts bring every cluster down to 8 loads.
+# parts bring every cluster down to 6 loads. The leaves can take 8, and the room between leaves the
+# cuts free to go across a memory.
 proc level_fanouts {points limit} {
     set fanouts {}
     set clusters [list $points]
-    while {[tcl::mathfunc::max {*}[lmap cluster $clusters { llength $cluster }]] > 8} {
-        set need [expr {([tcl::mathfunc::max {*}[lmap cluster $clusters { llength $cluster }]] + 7) / 8}]
+    while {[tcl::mathfunc::max {*}[lmap cluster $clusters { llength $cluster }]] > 6} {
+        set need [expr {([tcl::mathfunc::max {*}[lmap cluster $clusters { llength $cluster }]] + 5) / 6}]
         if {[tcl::mathfunc::max {*}[lmap cluster $clusters { span $cluster }]] > $limit} {
             set parts 2
         } else {
@@ -152,7 +190,7 @@ proc build_tree {tree points fanouts} {
 }
 
 # TREES
-# Clusters wider than 1,500 um of half perimeter are halved.
+# Clusters wider than 1,000 um of half perimeter are halved.
 set buffers {}
 set counts {}
 dict for {reset net} $distribution {
@@ -190,7 +228,7 @@ dict for {reset net} $distribution {
 
     # Levels of the plan, and the root beside the driver
     set points [lmap iterm $loads { point_of $iterm }]
-    set fanouts [level_fanouts $points 1500.0]
+    set fanouts [level_fanouts $points 1000.0]
     set top [build_tree $tree $points $fanouts]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lassign [point_of $iterm] - x y }
@@ -226,6 +264,24 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     if {!$raised} break
 }
+
+# A long net is weakly held at its far end, and the router's crosstalk estimate flagged buf_2 drivers
+# of 500 um and more. Each buffer is at least buf_4 beyond 150 um of half perimeter, buf_8 beyond
+# 300 um and buf_16 beyond 600 um.
+proc net_span {net} {
+    set points [lmap iterm [$net getITerms] { point_of $iterm }]
+    span $points
+}
+set strengthened 0
+foreach inst $placed {
+    set span [net_span [driven_net $inst]]
+    set need [expr {$span > 600 ? 3 : $span > 300 ? 2 : $span > 150 ? 1 : 0}]
+    if {[lsearch $sizes [[$inst getMaster] getName]] < $need} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $need]]
+        incr strengthened
+    }
+}
+puts "RESET drivers raised for their span: $strengthened"
 estimate_parasitics -placement
 dict for {tree insts} $buffers {
     set cells {}

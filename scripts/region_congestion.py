@@ -9,11 +9,11 @@ import sys
 
 PITCH = {'Metal2': 0.48, 'Metal3': 0.42, 'Metal4': 0.48, 'Metal5': 0.42}
 HORIZONTAL = {'Metal2': False, 'Metal3': True, 'Metal4': False, 'Metal5': True}
-ADJUSTMENT = {'Metal2': 0.65, 'Metal3': 0.5, 'Metal4': 0.15, 'Metal5': 0.15}
 # Tracks that one net of a rule takes: double spacing blocks a track beside it, double width one more.
 WEIGHT = {'clock_rule': {'Metal2': 2, 'Metal3': 2, 'Metal4': 3, 'Metal5': 3},
           'reset_rule': {'Metal2': 2, 'Metal3': 2, 'Metal4': 2, 'Metal5': 2}}
 MOUTH_DEPTH = 40.0
+PASSAGE_MARGIN = 50.0
 CORNER_SIZE = 100.0
 
 
@@ -66,8 +66,24 @@ def regions(die, macros):
     found.append(('inside corner', cx - CORNER_SIZE, cy - CORNER_SIZE, cx, cy + CORNER_SIZE))
     enable = enables[0]
     east_left = min(box[1] for box in east)
-    found.append(('past the column enable bank', enable[3], enable[2], east_left, enable[4]))
+    found.append(('past the column enable bank', enable[3] - PASSAGE_MARGIN, enable[2] - PASSAGE_MARGIN, east_left,
+                  enable[4] + PASSAGE_MARGIN))
     return found
+
+
+def read_overflow(path):
+    """Gcells over their adjusted capacity in the global router's congestion report: centre, excess, nets."""
+    entries = []
+    text = open(path).read()
+    for block in text.split('violation type:')[1:]:
+        box = re.search(r'bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)', block)
+        usage = re.search(r'capacity:(\d+) usage:(\d+)', block)
+        if not box or not usage:
+            raise SystemExit(f'{path}: entry not parsed: {block[:200]}')
+        xl, yl, xh, yh = (float(value) for value in box.groups())
+        nets = re.findall(r'net:(\S+)', block)
+        entries.append(((xl + xh) / 2, (yl + yh) / 2, int(usage.group(2)) - int(usage.group(1)), nets))
+    return entries
 
 
 def read_guides(path):
@@ -86,6 +102,7 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('guides')
     parser.add_argument('--rules', help='file of "net rule" lines')
+    parser.add_argument('--congestion', help="the global router's congestion report")
     parser.add_argument('--lef-folder', default=os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms/ihp-sg13g2/lef'))
     args = parser.parse_args()
 
@@ -125,17 +142,28 @@ def main():
     if not count:
         raise SystemExit(f'{args.guides}: no guide read')
 
-    print('region, box in um; per layer: demand / tracks (tracks after the global-route adjustment), ruled nets\' share')
+    overflow = read_overflow(args.congestion) if args.congestion else None
+    print('region [box in um]: guide length along each layer as a share of its tracks (of it, ruled nets)'
+          + ('; gcells over the adjusted capacity, excess tracks, those with a ruled net' if overflow is not None else ''))
+    placed = set()
     for index, (name, xl, yl, xh, yh) in enumerate(boxes):
         cells = []
         for layer in PITCH:
             span = (yh - yl) if HORIZONTAL[layer] else (xh - xl)
             along = (xh - xl) if HORIZONTAL[layer] else (yh - yl)
             tracks = span / PITCH[layer] * along
-            used = demand[(index, layer)]
-            cells.append(f'{layer} {100 * used / tracks:3.0f}% ({100 * used / (tracks * (1 - ADJUSTMENT[layer])):3.0f}%) '
-                         f'ruled {100 * ruled[(index, layer)] / tracks:2.0f}%')
-        print(f'{name} [{xl:.0f} {yl:.0f} {xh:.0f} {yh:.0f}]: ' + ', '.join(cells))
+            cells.append(f'{layer} {100 * demand[(index, layer)] / tracks:3.0f}% ({100 * ruled[(index, layer)] / tracks:.0f}%)')
+        line = f'{name} [{xl:.0f} {yl:.0f} {xh:.0f} {yh:.0f}]: ' + ', '.join(cells)
+        if overflow is not None:
+            inside = [entry for entry in overflow if xl <= entry[0] < xh and yl <= entry[1] < yh]
+            placed.update(id(entry) for entry in inside)
+            with_rule = sum(1 for entry in inside if any(net in rules for net in entry[3]))
+            line += f'; over {len(inside)}, excess {sum(entry[2] for entry in inside)}, ruled {with_rule}'
+        print(line)
+    if overflow is not None:
+        rest = [entry for entry in overflow if id(entry) not in placed]
+        with_rule = sum(1 for entry in rest if any(net in rules for net in entry[3]))
+        print(f'elsewhere: over {len(rest)}, excess {sum(entry[2] for entry in rest)}, ruled {with_rule}')
 
 
 if __name__ == '__main__':
