@@ -96,7 +96,7 @@ proc reset_nets {} {
 
 # ROUTING RULES
 # Clock nets of the named levels route at double spacing, and at double width on Metal4 and Metal5.
-# Reset tree nets above the leaves route at double spacing.
+# Reset tree nets above the leaves, the root's included, route at double spacing.
 proc ruled_clock_nets {} {
     set names {}
     dict for {name entry} [clock_tree_nets] {
@@ -108,7 +108,10 @@ proc ruled_clock_nets {} {
 proc ruled_reset_nets {} {
     set names {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[regexp {_reset_tree_L(\d+)_\d+$} [$net getName] -> level] && $level >= 2} { lappend names [$net getName] }
+        set name [$net getName]
+        if {[regexp {_reset_tree_root$} $name] || ([regexp {_reset_tree_L(\d+)_\d+$} $name -> level] && $level >= 2)} {
+            lappend names $name
+        }
     }
     lsort $names
 }

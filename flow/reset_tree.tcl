@@ -266,15 +266,25 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 
 # A long net is weakly held at its far end, and the router's crosstalk estimate flagged buf_2 drivers
-# of 500 um and more. Each buffer is at least buf_4 beyond 150 um of half perimeter, buf_8 beyond
+# of 500 um and more. The length is taken as the sum of the distances from the driver to each load,
+# since half the perimeter underrates a net of several loads: a buf_2 of one 534 um level-2 net
+# passed a rule on half the perimeter. Each buffer is at least buf_4 beyond 150 um, buf_8 beyond
 # 300 um and buf_16 beyond 600 um.
-proc net_span {net} {
-    set points [lmap iterm [$net getITerms] { point_of $iterm }]
-    span $points
+proc star_length {net} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [point_of $iterm] } else { lappend loads [point_of $iterm] }
+    }
+    set length 0.0
+    foreach load $loads {
+        set length [expr {$length + abs([lindex $load 1] - [lindex $driver 1]) + abs([lindex $load 2] - [lindex $driver 2])}]
+    }
+    return $length
 }
 set strengthened 0
 foreach inst $placed {
-    set span [net_span [driven_net $inst]]
+    set span [star_length [driven_net $inst]]
     set need [expr {$span > 600 ? 3 : $span > 300 ? 2 : $span > 150 ? 1 : 0}]
     if {[lsearch $sizes [[$inst getMaster] getName]] < $need} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $need]]
