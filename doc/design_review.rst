@@ -11,8 +11,10 @@ configuration transfers and commits) had the same kind of review, which
 found C1 to C9. A review of what had landed, after the RTL freeze, found F1
 to F3. The plan for release 1.1 (spare cells and metal revision 1) was
 reviewed before work on it and gave M1 to M4, and a review of release 1.0
-gave F4 and F5. The specification carries every fix, and each row names the
-bench run or flow run that covers it, or says that none does.
+gave F4 and F5. The plan for release 1.2 (clock and reset nets on routing
+rules) was read against the requirements and gave N1 to N4. The
+specification carries every fix, and each row names the bench run or flow
+run that covers it, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +295,54 @@ bench run or flow run that covers it, or says that none does.
        rows left free after the bank registers are placed
      - floorplan check on each final layout: every register within 100 um
        of a group
+   * - N1
+     - Reset nets cleared on A at about 0.45 of the supply can reach about
+       0.7 on B, because the B stepping's ECO sharpens aggressor edges from
+       1.2 to 0.8 ns and adds hold buffers beside the reset leaves, and the
+       ECO had no crosstalk step, so a flag would show only at acceptance.
+     - high
+     - the reset trees' drivers, buffering and spacing are chosen on a
+       trial B built from the candidate A; the crosstalk estimate is a
+       failing step after the base flow, the B stepping's ECO and each
+       metal ECO
+     - crosstalk estimate of the final B layout; ``make crosstalk-bad``
+       shows the B ECO, the base flow and the metal ECO each stopping on a
+       weakened reset tree (also in CI); run record route-9
+   * - N2
+     - The metal ECO's incremental route rips up neighbours and clock
+       trunks, so spacing or layers that A got from routing rather than
+       from a rule on the net are lost on A1 and B1, where no driver or
+       buffer may change, and a moved trunk shifts the memory taps' lead.
+     - high
+     - spacing as routing rules on the nets; the metal ECO fails if any
+       clock or reset net's wires or any rule changed; the estimate and
+       hold timing run over A1 and B1
+     - sign-off of A1 and B1 (frozen clock tree, hold at every corner);
+       crosstalk estimate of A1 and B1; the held-wire comparison after
+       each metal ECO; the ruled-list check
+   * - N3
+     - A rule on every net that drives a buffer, a gate or a tap covers
+       about 150 nets, about 12 a bank channel beside the buses; a
+       double-spaced bundle of n nets takes 2n + 1 tracks, and a detour
+       chosen at global route lengthens a branch that the tree builder
+       balanced on straight routes.
+     - medium
+     - named levels only (root and trunk, gate inputs, upper levels,
+       taps), leaf-driver nets on the default rule; the count and length
+       of ruled nets reported from the built tree; the ``clk_core`` trunk
+       placed before the tree is built, away from the column enable
+       bank's east end; demand judged at every channel mouth, the corner
+       and past the column enable bank
+     - ``make congestion`` (global-route demand and overflow by region);
+       the clock report (skew, insertion delay, tap lead, with their
+       limits) before and after in run record route-9
+   * - N4
+     - Repair on ruled clock nets has stopped the router, and the known
+       way round it drops the rule silently; sign-off reads no routing
+       rule, so a B whose trunks lost theirs would still sign off.
+     - low
+     - the rule goes on by name after the last repair; the B stepping's ECO
+       lifts it only around its repairs and restores it before it routes;
+       the ruled list is compared across A, B, A1 and B1
+     - ruled-list check on the four final layouts, seen to fail on a copy
+       of A with one rule removed (``make ruled-list-bad``, also in CI)

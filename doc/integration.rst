@@ -134,7 +134,8 @@ Timing at the boundary
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's clock must arrive at ``clk_core`` with the block's insertion
-delay in view (a mean of 1.83 ns at slow in run clean-2, for both steppings).
+delay in view (a mean of 1.67 ns at slow in run route-9, for both steppings
+and both metal revisions).
 Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
 asynchronous inputs into synchronizers, bounded to 8 ns.
@@ -155,17 +156,32 @@ not checked in the block, or rests on an assumption about the chip.
   points were not known. The figure above is the block's share. The chip
   analyses the drop from its real feed points through to the block's straps
   and adds the two.
-- Clock nets. The clock tree is routed on the default rule, with the same
-  width and spacing as signal nets and no shielding. Crosstalk was not
-  analysed, on the clocks or on any other net. The chip's timing with
-  crosstalk, if it runs one, must include the block's nets.
-- Reset nets and crosstalk. The synchronized resets reach their registers
-  through planned buffer trees that the flow holds against later repairs.
-  The router's own estimate, which no sign-off check reads, flags 7 of their
-  nets, up to the core reset's upper levels, where switching neighbours
-  could move the wire by up to 0.73 of the supply. A pulse of that size on
-  an asynchronous reset would clear registers, so the chip's crosstalk
-  analysis, if it runs one, must cover these nets.
+- Crosstalk. The block's clock trunks, the upper levels of its clock
+  trees, the nets into its clock gates and SRAM clock pins, and the upper
+  levels of its reset trees route at twice the minimum spacing (clock nets
+  at twice the width on Metal4 and Metal5 as well). The router's own
+  crosstalk estimate, which judges nets ahead of set and reset pins and
+  into the SRAMs, flags none of the block's clock or reset nets on any of
+  the four layouts. That estimate is not a timing analysis with crosstalk:
+  the delay and glitches that switching neighbours add to data and clock
+  paths were not analysed, so the chip's timing with crosstalk, if it runs
+  one, must include the block's nets.
+
+Clock and reset nets
+====================
+
+- ``clk_core`` enters through a trunk of three buffers that runs from the
+  port up the middle of the way between the column enable bank and the east
+  stack, and the tree branches 80 um above the bank. The chip sees one
+  clock pin and one insertion delay a corner.
+- 161 clock nets carry a routing rule named ``clock_rule`` (twice the
+  minimum spacing on Metal2 to Metal5, twice the width on Metal4 and
+  Metal5) and 154 reset tree nets one named ``reset_rule`` (twice the
+  spacing). The rules are in the block's DEF, and a chip that reroutes the
+  block's nets must keep them. The list of ruled nets is the same on A, B,
+  A1 and B1, which the project's ruled-list check compares.
+- Metal revision 1 leaves every clock and reset net's wires and rule as they
+  were on the stepping it starts from.
 
 Using four slices
 =================

@@ -441,6 +441,100 @@ Each clock gate is an ``exseq_clock_gate`` around the kit's
 window bank's registers, the column enable registers, the raster writer's
 queue, the dose register file and the ring's transfer registers.
 
+Clock and reset distribution
+----------------------------
+
+The ``clk_core`` trunk is three ``sg13g2_buf_16`` placed and held before
+the tree is built: one at the port, one halfway up to the column enable
+bank and one 80 um above the bank, all on the middle line of the way
+between that bank and the east stack. The trunk keeps the tree's first
+branch point out of the bank's east end, where the traffic to the east
+stack is densest. The tree is built below the trunk to a skew of 0.08 ns
+on wire estimates from the kit's extraction rules. ``clk_ring`` has its own
+tree from its port.
+
+Clock nets of the named levels route on a non-default rule of twice the
+minimum spacing on Metal2 to Metal5, and twice the minimum width as well
+on Metal4 and Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets
+   * - root
+     - the port net and the net after the first buffer; the rest of the
+       ``clk_core`` trunk counts as upper
+   * - gate
+     - a net into a clock gate's clock pin
+   * - upper
+     - a net that drives a buffer which itself drives buffers, a gate or a
+       memory tap
+   * - tap
+     - the net from each of the nine tap buffers to its SRAM's clock pin
+
+Nets that drive only leaf buffers, and the leaf nets, stay on the default
+rule unless the crosstalk estimate flags them. The rule is assigned by name
+after the last repair that sizes or buffers the tree, since repairs on
+ruled clock nets have stopped the router. The B stepping's ECO takes it
+off only around its own repairs and puts it back before it routes.
+
+A double-spaced net keeps the track on each side free, so a bundle of n
+ruled nets takes 2n + 1 tracks where the default rule takes n, and double
+width takes about one track more a net. About 46 mm of clock wire carries
+the rule, 97% of it on Metal4 and Metal5, so the rule takes about 140 mm
+of track instead of 46, and the reset rule about 57 mm instead of 28. That
+is under 1% of the tracks of Metal2 to Metal5 over the core (about
+32,000 mm), but the ruled nets gather where the trees cross the bank
+channels and the way past the column enable bank. There they take up to 7%
+of a layer's tracks, and the global route's demand stays under 71% of the
+tracks of every layer at each channel mouth, at the inside corner and past
+the column enable bank.
+
+The reset trees are planned from the first placement as a tree of
+``sg13g2_buf_*`` per synchronized reset. A cluster with loads straight
+above and below a memory is cut across that memory, since no vertical
+layer crosses one and its net would run round the memory's end. Leaves
+are filled to 6 of the 8 loads they can take, which leaves the cuts room,
+and clusters wider
+than 1,000 um of half perimeter are halved. Each buffer is sized for the
+slowest edge at its loads and at least for its net's length, taken as the
+sum of the distances to its loads (``buf_4`` beyond 150 um, ``buf_8``
+beyond 300 um, ``buf_16`` beyond 600 um). The nets above the leaf nets,
+the root's included, route at twice the minimum spacing.
+
+The router's crosstalk estimate judges the nets ahead of set and reset
+pins and the nets into the SRAMs, with their drivers, wires and
+neighbours. It must flag no clock or reset net on any final layout, and
+the flow stops on one after the base flow, after the B stepping's ECO and
+after each metal ECO. The estimate is no timing analysis with crosstalk:
+it does not judge the clock pins of registers, data nets or the delay that
+switching neighbours add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``clk_core``
+     - limit at every corner
+   * - skew, the spread of the registers' clock arrival
+     - 15% of the mean insertion delay
+   * - mean insertion delay
+     - 2.2 ns
+   * - each memory tap's lead over the mean arrival at the registers that
+       drive its inputs
+     - 15% to 50% of the mean insertion delay
+
+The skew limit is 0.25 to 0.3 ns at slow, under 4% of the period. The
+tree is built to 0.08 ns, but the builder balances gated branches only
+coarsely, and hold repair within the 8% budget covers the rest. The
+insertion delay is a quarter of the period at most, so that the chip can
+balance its clock to the block's without a tree of its own in front. The
+lead keeps the SRAM input hold (up to 0.85 ns at slow, against 0.3 ns of a
+flop's clock to output) within about one delay cell an input at the low
+end. At the high end the tap would come from the trunk's first levels,
+where a tap buffer can no longer set it finely, while the read path's hold
+at fast (2.35 ns from clock to ``DOUT``) would still be met.
+
 Floorplan
 =========
 
