@@ -206,6 +206,7 @@ signoff: signoff-a
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_B)/9_final.v CHECKS=$(ECO_B)/checks
 	$(MAKE) --no-print-directory signoff-a1
 	$(MAKE) --no-print-directory signoff-b1
+	$(MAKE) --no-print-directory ruled-list congestion
 
 signoff-a: views equiv
 	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
