@@ -133,9 +133,9 @@ Timing at the boundary
 ======================
 
 The port budgets count from the mean clock arrival at the block's registers,
-so the top's clock must arrive at ``clk_core`` with the block's insertion
-delay in view (a mean of 1.67 ns at slow in run route-9, for both steppings
-and both metal revisions).
+so the top's clocks must arrive with the block's insertion delay in view
+(a mean of 1.68 ns for ``clk_core`` and 1.26 ns for ``clk_ring`` at slow in
+run route-9, for both steppings and both metal revisions).
 Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
 asynchronous inputs into synchronizers, bounded to 8 ns.
