@@ -7,45 +7,48 @@ column that the tilted array sees, with per-phase dose blanking and per-block
 column enables. It is one flat block in IHP SG13G2 at 118 MHz, with nine
 SRAMs on an L-shaped outline. The specification is in `doc/`.
 
-![Routed layout of the A stepping, run route-8](runs/route-8.png)
+![Routed layout of the A stepping, run route-9](runs/route-9.png)
 
-**Status: release 1.1, commit ed17e31.** One `make release` (that is, `make
-signoff` with the release bars) from a fresh clone with an empty build
-folder, run clean-3 on commit ed17e31, rebuilt all four configurations and
-ended in SIGNOFF PASS for each: the A stepping (`exseq_slice`), the B
+**Status: release 1.2, commit RELEASE_COMMIT.** One `make release` (that is,
+`make signoff` with the release bars) from a fresh clone with an empty build
+folder, run clean-4 on commit RELEASE_COMMIT, rebuilt all four configurations
+and ended in SIGNOFF PASS for each: the A stepping (`exseq_slice`), the B
 stepping (`exseq_slice_b`, an ECO on the routed A database), and metal
-revision 1 of each, A1 (`exseq_slice_a1`) and B1 (`exseq_slice_b1`), in
-which BLANKED_WORDS holds at 65,535 instead of wrapping. The equivalence
-jobs and the project's own checks passed on all four layouts. Nothing is
-open in `signoff/pending` or `tb/pending`. The release bars leave out the
-kit's extra DRC rules at this size; whole runs with those rules on the same
-layouts (route-8, eco-b-3, metal-a1-1, metal-b1-1, built from commit
-37708ad) passed first and recorded the figures in `runs/signoff.csv`.
-Release 1.0 (commit 6e346e0) stays buildable from its commit.
+revision 1 of each, A1 (`exseq_slice_a1`) and B1 (`exseq_slice_b1`), in which
+BLANKED_WORDS holds at 65,535 instead of wrapping. The equivalence jobs and
+the project's own checks passed on all four layouts. Nothing is open in
+`signoff/pending` or `tb/pending`. The release bars leave out the kit's extra
+DRC rules at this size; whole runs with those rules on the same layouts
+(route-9, eco-b-4, metal-a1-2, metal-b1-2, built from commit 435e6e5) passed
+first and recorded the figures in `runs/signoff.csv`. Releases 1.0 (commit
+6e346e0) and 1.1 (commit ed17e31) stay buildable from their commits.
 
-Closed in release 1.1:
+Closed in release 1.2 (run record route-9):
 
-- The base layout of both steppings carries 116 groups of spare cells
-  (1,740 cells, 19,995 um2, 2.3% of the cell area), fixed and do-not-touch,
-  with every register within 100 um of a group (94.0 um at most).
-- Metal revision 1 is one ECO script that runs on the routed A or B
-  database and uses 13 spare cells of two groups. It adds, removes, moves
-  and resizes no cell and changes only Metal1 to Metal5 and their vias.
-  The RTL, model and bench change is a patch applied to a copy.
-- The bench run rows drives BLANKED_WORDS past 65,535 (24 frames with every
-  row bad) and reads it over the ring: the base RTL wraps, the revision 1
-  RTL holds at 65,535.
-- The synchronized resets reach their registers through planned buffer
-  trees (core reset 7 levels deep instead of up to 22 repair buffers,
-  release spread 0.59 ns instead of 3.97 ns, recovery +5.52 ns instead of
-  +2.59 ns).
+- Clock nets of the root, trunk, gate, upper and tap levels (161 nets,
+  46 mm) route at twice the minimum spacing, and at twice the width on
+  Metal4 and Metal5; the reset trees' nets above the leaves (154 nets,
+  28 mm) at twice the spacing. The rules go on by name after the last
+  repair of the tree, and the list is the same on A, B, A1 and B1.
+- The `clk_core` trunk is placed before the tree is built, away from the
+  column enable bank's east end, and the tree is built on estimates from
+  the kit's extraction rules: skew at slow 0.159 ns instead of 0.232 ns.
+- The router's crosstalk estimate flags no clock or reset net on any of the
+  four layouts, against one reset net at 0.62 of the supply in release 1.1.
+  The cure is at the cause: reset tree clusters no longer straddle a memory,
+  no tree net is longer than 989 um (1,679 um before), and drivers are sized
+  for their wire. The estimate stops the base flow, the B stepping's ECO
+  and each metal ECO on a flagged clock or reset net.
+- The metal ECO fails if any clock or reset net's wires or any rule
+  changed. `make signoff` runs the X-after-reset check on the revision 1
+  copy too, and `make equiv-a1-bad` shows the A1 equivalence job finding a
+  difference on a bad netlist.
 
 Open: nothing that sign-off judges. Not checked by this block, and listed
 for the chip in the integration notes: metal density, the SRAMs' insides,
-the IR drop from the chip's real feed points, and crosstalk. The router's
-own crosstalk estimate flags 7 of the reset trees' nets (up to 0.73 of the
-supply); three attempts to clear it are in run record route-8, and none
-went in.
+the IR drop from the chip's real feed points, and a timing analysis with
+crosstalk. The crosstalk estimate's own threshold is not stated, so how far
+each net stands below it is unknown.
 
 ## Targets
 
@@ -105,19 +108,24 @@ flow through global placement with its checks and the equivalence proof of
 the placed netlist, the X-after-reset and scan flush checks, the spare
 registers' skips each seen to fail on a register that is not a spare, the
 bench run that holds the saturation case on the base RTL and on the
-revision 1 copy (and the base RTL failing the revision 1 expectations), and
-the early sign-off on the placed layout. It does not route, so A1 and B1 are
-judged by `make signoff` alone. Other targets: `make synth`, `make
-floorplan`, `make place`, `make route`, `make views` (hand-off views), `make
-checks` (the project's own checks on the final layout), `make
-checks-selftest` (each of those checks failing on a bad input), `make eco-b`
-and `make views-b` (the B stepping), `make revision1` (the patched copy),
-`make eco-a1`, `make eco-b1`, `make views-a1` and `make views-b1` (metal
-revision 1), and `make signoff`, which rebuilds what changed in all four
-configurations, runs the sign-off command on each and then the project's
-checks, and `make release`, the same under the release bars. A stage runs
-again only when the content of its inputs changes. `build/` may be a link to
-a cache folder; it is never committed.
+revision 1 copy (and the base RTL failing the revision 1 expectations), the
+A layout to its final stage with the crosstalk estimate, the ruled-list
+comparison and its bad copy, the estimate stopping the base flow, the B
+stepping's ECO and the metal ECO on a weakened reset tree, and the early
+sign-off on the placed layout. A1 and B1 are judged by `make signoff` alone.
+Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
+`make final`, `make views` (hand-off views), `make checks` (the project's
+own checks on the final layout), `make checks-selftest` (each of those
+checks failing on a bad input), `make ruled-list` and `make congestion`
+(routing rules across the four layouts, global-route demand by region),
+`make crosstalk-bad`, `make eco-b` and `make views-b` (the B stepping),
+`make revision1` (the patched copy), `make eco-a1`, `make eco-b1`, `make
+views-a1`, `make views-b1`, `make xprop-rev1` and `make equiv-a1-bad`
+(metal revision 1), and `make signoff`, which rebuilds what changed in all
+four configurations, runs the sign-off command on each and then the
+project's checks, and `make release`, the same under the release bars. A
+stage runs again only when the content of its inputs changes. `build/` may
+be a link to a cache folder; it is never committed.
 
 ## Tools
 
@@ -140,7 +148,7 @@ a cache folder; it is never committed.
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations of A, B, A1 and B1, locked limits |
 | `eco/` | the B stepping's ECO, metal revision 1 (patch, ECO script) and their make rules |
-| `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival, reset distribution, spare reach), CI sequence |
+| `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival and limits, reset distribution, spare reach, routing rules, held wires, congestion by region, net neighbours), CI sequence |
 | `tests/` | benches and bad inputs of the own checks |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
