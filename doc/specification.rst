@@ -663,6 +663,11 @@ Revisions
      - B, metal revision 1
      - holds at 65,535
 
+Release 1.2 is a new base layout of both steppings, with the clock and
+reset distribution of the section Clock and reset distribution. The RTL,
+constraints, floorplan, memories, pins, grid, spares and scan stay as in
+release 1.1, and A, B, A1 and B1 keep their names and function.
+
 Metal revision 1 changes BLANKED_WORDS alone: it stops at 65,535 until a
 core reset clears it, and its ring copy follows as before. The frozen RTL
 stays as it is. The change to the RTL, the model and the bench is a patch,
