@@ -218,14 +218,183 @@ detailed routing ended with no violation.
 Before and after
 ----------------
 
-SIGNOFF_TABLE
+Release 1.1 is run clean-3 (commit ``ed17e31``, equal to the whole runs
+route-8 and eco-b-3); release 1.2 are the whole runs route-9 and eco-b-4
+(commit ``435e6e5``). Slack is the functional mode's at slow / typical /
+fast; B's hold slack is with its 60 ps of hold uncertainty. Clock figures
+come from the project's clock report, without derating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, 1.1
+     - A, 1.2
+     - B, 1.1
+     - B, 1.2
+   * - setup slack
+     - +1.607 / +2.995 / +3.359 ns
+     - +1.538 / +2.999 / +3.352 ns
+     - +1.607 / +2.996 / +3.359 ns
+     - +1.540 / +2.998 / +3.350 ns
+   * - hold slack
+     - +0.220 / +0.136 / +0.078 ns
+     - +0.086 / +0.053 / +0.033 ns
+     - +0.276 / +0.145 / +0.069 ns
+     - +0.217 / +0.120 / +0.053 ns
+   * - ``clk_core`` skew
+     - 0.232 / 0.146 / 0.095 ns
+     - 0.159 / 0.108 / 0.079 ns
+     - 0.234 / 0.147 / 0.096 ns
+     - 0.156 / 0.105 / 0.078 ns
+   * - ``clk_core`` mean insertion delay
+     - 1.911 / 1.187 / 0.779 ns
+     - 1.679 / 1.039 / 0.674 ns
+     - 1.912 / 1.187 / 0.779 ns
+     - 1.678 / 1.039 / 0.674 ns
+   * - memory tap lead, least to most
+     - 0.531-0.552 / 0.331-0.343 / 0.216-0.222 ns
+     - 0.515-0.624 / 0.324-0.391 / 0.212-0.257 ns
+     - 0.531-0.553 / 0.331-0.343 / 0.216-0.222 ns
+     - 0.516-0.624 / 0.324-0.391 / 0.212-0.257 ns
+   * - ``clk_ring`` mean insertion delay and skew at slow
+     - 1.024, 0.066 ns
+     - 1.257, 0.044 ns
+     - 1.024, 0.066 ns
+     - 1.257, 0.044 ns
+   * - clock wire on ``clock_rule``, on the default rule
+     - none, 235.8 mm
+     - 161 nets and 46.3 mm, 188.7 mm
+     -
+     - as A
+   * - reset tree wire on ``reset_rule``
+     - none
+     - 154 nets, 28.4 mm
+     -
+     - as A
+   * - global-route edges over the adjusted capacity
+     - 26, by 29 tracks
+     - 29, by 32 tracks
+     -
+     -
+   * - router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - worst transition on core nets
+     - 0.954 ns
+     - 1.014 ns
+     - 0.664 ns
+     - 0.715 ns
+   * - hold cells, share of cell area
+     - 761, 1.33%
+     - 860, 1.39%
+     - 875, 1.42%
+     - 917, 1.46%
+   * - standard-cell area
+     - 883,446 um2
+     - 885,366 um2
+     - 884,814 um2
+     - 886,427 um2
+   * - power on the workload
+     - 54.71 mW
+     - 54.09 mW
+     - 54.74 mW
+     - 54.12 mW
+   * - static IR drop
+     - 0.059%
+     - 0.054%
+     - 0.059%
+     - 0.054%
+   * - core reset tree: buffers, depth
+     - 376, 7
+     - 574, 9
+     - 376, 7
+     - 574, 9
+   * - core reset release spread at slow / fast
+     - 0.593 / 0.245 ns
+     - 0.408 / 0.174 ns
+     - 0.592 / 0.245 ns
+     - 0.408 / 0.174 ns
+   * - core reset recovery at slow, removal at fast
+     - +5.523, +0.584 ns
+     - +5.610, +0.639 ns
+     - +5.522, +0.564 ns
+     - +5.612, +0.619 ns
+   * - flagged clock or reset nets, worst share
+     - 1, 0.62
+     - 0
+     - 1, 0.62
+     - 0
+   * - cells moved by the B ECO
+     -
+     -
+     - 7 (0.015%)
+     - 27 (0.058%)
+
+The other reset trees, at slow (depth, spread, recovery) and fast
+(removal), release 1.1 then 1.2 on A: the core handshake reset 4, 0.151 ns,
++4.605 ns, +0.613 ns, then 4, 0.094 ns, +4.924 ns, +0.583 ns; the ring
+reset 4, 0.120 ns, +47.03 ns, +0.571 ns, then 5, 0.201 ns, +47.20 ns,
++0.508 ns; the ring handshake reset 4, 0.087 ns, +46.20 ns, +0.716 ns,
+then 4, 0.096 ns, +46.56 ns, +0.720 ns. B's reset trees are A's, held
+through its ECO, and its reset report has the same depth and buffers.
+
+The worst setup path is still a bank's read data into its capture register
+(bank 4 now, 0.07 ns less slack at slow). A's worst hold path at slow and
+fast runs into the column enable bank's address pins, whose tap has the
+least lead, and is met by 0.086 and 0.033 ns. The B stepping's ECO moved 27
+cells where it moved 7, well within 3%, and resized no clock buffer.
+
+Sign-off
+--------
+
+Each whole run judged every level, the kit's extra DRC rules included, and
+wrote its figures to ``runs/signoff.csv``. A1 and B1 have A's and B's
+figures to within a picosecond and 0.03 mW, and their frozen check found no
+change to the base layers, ports, pins, pin order, outline, clock tree or
+TopMetal1 and its vias.
+
+A (route-9)::
+
+    PASS  slack        39 of 39 items passed, 616 s
+    PASS  drc          3 of 3 items passed, 2957 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS exseq_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+B (eco-b-4)::
+
+    PASS  frozen       8 of 8 items passed, 363 s
+    PASS  slack        39 of 39 items passed, 708 s
+    PASS  drc          3 of 3 items passed, 3011 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS exseq_slice_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+A1 (metal-a1-2)::
+
+    PASS  frozen       8 of 8 items passed, 309 s
+    PASS  slack        39 of 39 items passed, 435 s
+    PASS  drc          3 of 3 items passed, 2811 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS exseq_slice_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B1 (metal-b1-2)::
+
+    PASS  frozen       8 of 8 items passed, 292 s
+    PASS  slack        39 of 39 items passed, 479 s
+    PASS  drc          3 of 3 items passed, 2781 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS exseq_slice_b1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Times
 -----
 
 The flow from global placement to the final A layout took about two
 minutes at eight threads, and the B and metal ECOs with their estimates
-about a minute more. TIMES_LINE
+about a minute more. The four whole runs went side by side at three
+threads each and took 54 to 58 minutes; DRC with the extra rules took
+2,781 to 3,011 s of that.
 
 Not checked
 -----------

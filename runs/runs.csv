@@ -19,3 +19,8 @@ eco-b-3,sign-off (B),1.607,0,0.069,,0,884814,37708ad,SIGNOFF PASS exseq_slice_b 
 metal-a1-1,sign-off (A1),1.607,0,0.078,,0,883446,37708ad,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells of 2 groups; 32 nets rerouted; no cell added moved or resized; figures recorded
 metal-b1-1,sign-off (B1),1.607,0,0.069,,0,884814,37708ad,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells of 2 groups; 32 nets rerouted; no cell added moved or resized; figures recorded
 clean-3,sign-off of all four configurations from an empty build (release bars),1.607,0,0.069,,0,883446,ed17e31,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; own checks and all equivalence jobs pass; 68 min
+rules-1,sign-off of all four (trial),1.606,0,0.040,,0,883823,d645b01,SIGNOFF PASS on A B A1 B1 with extra DRC rules; clock and reset rules alone; estimate clear; a trial with the trunk then flagged 2 reset nets; not released
+route-9,sign-off (A),1.538,0,0.033,,0,885366,435e6e5,SIGNOFF PASS with extra DRC rules; clk_core trunk; clock_rule 161 nets 46.3 mm; reset_rule 154 nets 28.4 mm; skew 0.159 ns at slow; crosstalk estimate flags no net; figures recorded
+eco-b-4,sign-off (B),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b with extra DRC rules; 108 added; 118 resized; 27 moved (0.058%); no clock buffer resized; estimate clear; figures recorded
+metal-a1-2,sign-off (A1),1.538,0,0.033,,0,885366,435e6e5,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded
+metal-b1-2,sign-off (B1),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded

@@ -9,18 +9,17 @@ SRAMs on an L-shaped outline. The specification is in `doc/`.
 
 ![Routed layout of the A stepping, run route-9](runs/route-9.png)
 
-**Status: release 1.2, commit RELEASE_COMMIT.** One `make release` (that is,
-`make signoff` with the release bars) from a fresh clone with an empty build
-folder, run clean-4 on commit RELEASE_COMMIT, rebuilt all four configurations
-and ended in SIGNOFF PASS for each: the A stepping (`exseq_slice`), the B
-stepping (`exseq_slice_b`, an ECO on the routed A database), and metal
-revision 1 of each, A1 (`exseq_slice_a1`) and B1 (`exseq_slice_b1`), in which
-BLANKED_WORDS holds at 65,535 instead of wrapping. The equivalence jobs and
-the project's own checks passed on all four layouts. Nothing is open in
-`signoff/pending` or `tb/pending`. The release bars leave out the kit's extra
-DRC rules at this size; whole runs with those rules on the same layouts
-(route-9, eco-b-4, metal-a1-2, metal-b1-2, built from commit 435e6e5) passed
-first and recorded the figures in `runs/signoff.csv`. Releases 1.0 (commit
+**Status: release 1.2.** Whole sign-off runs with the kit's extra DRC rules
+on the four configurations (route-9, eco-b-4, metal-a1-2 and metal-b1-2,
+built from commit 435e6e5) ended in SIGNOFF PASS for each: the A stepping
+(`exseq_slice`), the B stepping (`exseq_slice_b`, an ECO on the routed A
+database), and metal revision 1 of each, A1 (`exseq_slice_a1`) and B1
+(`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead of
+wrapping. They recorded the figures in `runs/signoff.csv`, and the
+equivalence jobs and the project's own checks passed on all four layouts.
+Nothing is open in `signoff/pending` or `tb/pending`. The release is judged
+by one `make release` (that is, `make signoff` with the release bars) from
+a fresh clone with an empty build folder, run clean-4. Releases 1.0 (commit
 6e346e0) and 1.1 (commit ed17e31) stay buildable from their commits.
 
 Closed in release 1.2 (run record route-9):
@@ -52,23 +51,28 @@ each net stands below it is unknown.
 
 ## Targets
 
-Figures are those of run clean-3 (commit ed17e31), which equal those of the
-whole runs route-8, eco-b-3, metal-a1-1 and metal-b1-1.
+Figures are those of the whole runs route-9, eco-b-4, metal-a1-2 and
+metal-b1-2 (commit 435e6e5); run record route-9 compares them with release
+1.1.
 
 | target | specification | A | A1 |
 |---|---|---|---|
 | cells (estimate) | about 30,000 | 29,956 after synthesis | A's cells (30,781 in the reference synthesis of the patched RTL) |
 | frame time | 3,072 to 3,136 cycles | 3,072 | 3,072 |
 | block request to first word | 9 cycles at most | 8 | 8 |
-| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.607 ns worst setup slack | +1.607 ns |
-| setup at typical and fast | met | +2.995 / +3.359 ns | +2.997 / +3.360 ns |
-| hold at slow / typical / fast, 40 ps uncertainty | met | +0.220 / +0.136 / +0.078 ns | +0.220 / +0.136 / +0.078 ns |
+| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.538 ns worst setup slack | +1.538 ns |
+| setup at typical and fast | met | +2.999 / +3.352 ns | +2.999 / +3.351 ns |
+| hold at slow / typical / fast, 40 ps uncertainty | met | +0.086 / +0.053 / +0.033 ns | +0.086 / +0.053 / +0.033 ns |
 | port budgets (raster 4.2, formatter 3.0, ring 22 ns) | met | met | met |
-| maximum transition on core nets | 1.2 ns | 0.954 ns | 0.954 ns |
-| hold buffers | under 8% of cell area | 1.33% (761 cells) | 1.33% |
+| maximum transition on core nets | 1.2 ns | 1.014 ns | 1.014 ns |
+| hold buffers | under 8% of cell area | 1.39% (860 cells) | 1.39% |
+| `clk_core` skew, share of insertion delay, at slow | 15% | 0.159 ns, 9.5% | 0.159 ns |
+| `clk_core` mean insertion delay at slow | 2.2 ns | 1.679 ns | 1.679 ns |
+| memory tap lead at slow, share of insertion delay | 15% to 50% | 0.515 to 0.624 ns, 31% to 37% | as A |
+| clock or reset nets flagged by the router's crosstalk estimate | none | none | none |
 | starting utilization of the L | 52% | 52.0% at the floorplan | as A |
 | die area (frozen outline's bounding box) | at most 4,455,600 um2 | 4,455,600 um2 | 4,455,600 um2 |
-| static IR drop per rail | 3% | 0.059% at 54.7 mW | 0.059% at 54.7 mW |
+| static IR drop per rail | 3% | 0.054% at 54.1 mW | 0.054% at 54.1 mW |
 | router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
 | RTL line and branch coverage | 90% | 100% and 98.9% | 100% and 98.9% |
 | mutants caught, all and control | 85% and 70% | 90% and 95% | 90% and 95% |
@@ -77,12 +81,14 @@ whole runs route-8, eco-b-3, metal-a1-1 and metal-b1-1.
 
 | target | specification | B | B1 |
 |---|---|---|---|
-| hold with 60 ps uncertainty, fast / slow | met | +0.069 / +0.276 ns | +0.069 / +0.276 ns |
-| maximum transition on core nets | 0.8 ns | 0.664 ns | 0.664 ns |
-| setup at slow | met | +1.607 ns | +1.607 ns |
-| hold buffers | under 8% of cell area | 1.42% (875 cells) | 1.42% |
-| cells moved | at most 3% | 7 of 47,082 (0.015%) | 0 |
+| hold with 60 ps uncertainty, fast / slow | met | +0.053 / +0.217 ns | +0.053 / +0.217 ns |
+| maximum transition on core nets | 0.8 ns | 0.715 ns | 0.715 ns |
+| setup at slow | met | +1.540 ns | +1.540 ns |
+| hold buffers | under 8% of cell area | 1.46% (917 cells) | 1.46% |
+| `clk_core` skew and insertion delay at slow | 15% of insertion, 2.2 ns | 0.156 ns, 1.678 ns | 0.156 ns, 1.678 ns |
+| cells moved | at most 3% | 27 of 46,759 (0.058%) | 0 |
 | cells added, moved, resized by the metal ECO | none | | 0, 0, 0 |
+| clock or reset nets flagged by the router's crosstalk estimate | none | none | none |
 | equivalence | proved | to the frozen RTL | to the patched RTL |
 
 A1 and B1 keep the base layers, ports, pins, pin order, outline, clock tree
