@@ -179,7 +179,9 @@ Clock and reset nets
   Metal5) and 154 reset tree nets one named ``reset_rule`` (twice the
   spacing). The rules are in the block's DEF, and a chip that reroutes the
   block's nets must keep them. The list of ruled nets is the same on A, B,
-  A1 and B1, which the project's ruled-list check compares.
+  A1 and B1, which the project's ruled-list check compares. The block's
+  sign-off held these nets to the LEF's spacing, not to their rules'; the
+  doubled spacing is the router's and was not checked apart from it.
 - Metal revision 1 leaves every clock and reset net's wires and rule as they
   were on the stepping it starts from.
 

@@ -138,6 +138,10 @@ What changed
   placed before the tree is built, with the first branch 80 um above the
   bank (specification, Clock and reset distribution). The tree is built
   below it to 0.08 ns of skew on estimates from the kit's extraction rules.
+  No tracks are reserved for it: the trunk's nets are held two-pin nets on
+  the rule, and the global route leaves more than 29% of every layer's
+  tracks free at each channel mouth, the corner and past the column enable
+  bank (table below).
 - Rules by name after the last repair that sizes or buffers the tree:
   ``clock_rule`` on root, gate, upper and tap nets, ``reset_rule`` on the
   reset trees' nets above the leaves.
@@ -400,6 +404,10 @@ Not checked
 -----------
 
 Density, the SRAMs' insides, the IR drop from the chip's feed points and a
-timing analysis with crosstalk, as the integration notes list. The
+timing analysis with crosstalk, as the integration notes list. Sign-off's
+routing check holds the ruled nets to the LEF's spacing, not to their
+rule's, as its own note says; the doubled spacing is the router's, which
+ended with no violation, and the ruled-list check confirms only that each
+net still carries its rule. The
 estimate's threshold is the router's own and is not stated, so how far each
 net stands below it is unknown.
