@@ -24,3 +24,4 @@ route-9,sign-off (A),1.538,0,0.033,,0,885366,435e6e5,SIGNOFF PASS with extra DRC
 eco-b-4,sign-off (B),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b with extra DRC rules; 108 added; 118 resized; 27 moved (0.058%); no clock buffer resized; estimate clear; figures recorded
 metal-a1-2,sign-off (A1),1.538,0,0.033,,0,885366,435e6e5,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded
 metal-b1-2,sign-off (B1),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded
+clean-4,sign-off of all four configurations from an empty build (release bars),1.538,0,0.033,,0,885366,6bf3a74,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; crosstalk estimate flags no net on the four; ruled list the same 315 nets; own checks and all equivalence jobs pass; 67 min

@@ -17,10 +17,11 @@ database), and metal revision 1 of each, A1 (`exseq_slice_a1`) and B1
 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead of
 wrapping. They recorded the figures in `runs/signoff.csv`, and the
 equivalence jobs and the project's own checks passed on all four layouts.
-Nothing is open in `signoff/pending` or `tb/pending`. The release is judged
-by one `make release` (that is, `make signoff` with the release bars) from
-a fresh clone with an empty build folder, run clean-4. Releases 1.0 (commit
-6e346e0) and 1.1 (commit ed17e31) stay buildable from their commits.
+Nothing is open in `signoff/pending` or `tb/pending`. One `make release`
+(that is, `make signoff` with the release bars) from a fresh clone of commit
+6bf3a74 with an empty build folder, run clean-4, ended in SIGNOFF PASS for
+each of the four, with the same figures (`runs/clean-4.rst`). Releases 1.0
+(commit 6e346e0) and 1.1 (commit ed17e31) stay buildable from their commits.
 
 Closed in release 1.2 (run record route-9):
 
@@ -52,8 +53,8 @@ each net stands below it is unknown.
 ## Targets
 
 Figures are those of the whole runs route-9, eco-b-4, metal-a1-2 and
-metal-b1-2 (commit 435e6e5); run record route-9 compares them with release
-1.1.
+metal-b1-2 (commit 435e6e5), which run clean-4 (commit 6bf3a74) gave again
+under the release bars; run record route-9 compares them with release 1.1.
 
 | target | specification | A | A1 |
 |---|---|---|---|
