@@ -80,3 +80,11 @@ max = 9
 [[goal]]
 figure = "die_area_um2"            # frozen L outline's bounding box, 2,370 x 1,880 um, at 52% starting utilization
 max = 4455600
+
+[[goal]]
+figure = "power_mw"                # workload at typical: at most 85% of release 1.2's 54.1 mW
+max = 46.0
+
+[[goal]]
+figure = "cell_area_um2"           # standard cells: at most 96% of release 1.2's 885,366 um2
+max = 850000
