@@ -286,3 +286,26 @@ crosstalk-bad:
 	$(call stops_on_crosstalk,the base flow,route,flow/final.tcl,constraints/func.sdc,)
 	$(call stops_on_crosstalk,the B stepping's ECO,eco_b,eco/b_stepping.tcl,constraints/b/func.sdc,$(BAD_CROSSTALK)/route)
 	$(call stops_on_crosstalk,the metal ECO,revision1,eco/revision1.tcl,constraints/func.sdc,$(BAD_CROSSTALK)/route)
+
+# RECORD FIGURES
+# Cell area by class and the registers behind each clock gate, from the latest layout
+.PHONY: cell-area gate-share
+AREA_DEF ?= $(HOLD_DEF)
+cell-area:
+	@mkdir -p $(CHECKS)
+	@test -n "$(AREA_DEF)" || { echo "cell-area: FAIL, no layout to read"; exit 1; }
+	@echo "cell-area: $(AREA_DEF)"
+	@python3 scripts/cell_area.py $(AREA_DEF) --lef $(CHECK_LEF) --gates | tee $(CHECKS)/cell_area.txt
+
+# Share of core cycles in which each clock gate is open on the workload case, from a probe bound to
+# every gate of the RTL
+gate-share:
+	@rm -rf $(CHECKS)/gate_share && mkdir -p $(CHECKS)/gate_share
+	@$(call simulate,exseq_slice_tb,$(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL) tb/exseq_slice_tb.sv tests/gate_share.sv \
+		+test=workload,$(CHECKS)/gate_share/sim.log); status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(CHECKS)/gate_share/sim.log \
+			|| grep -q 'BENCH FAIL' $(CHECKS)/gate_share/sim.log || ! grep -q '^GATE ' $(CHECKS)/gate_share/sim.log; then \
+		echo "gate-share: FAIL, no passing workload run with gate probes (log $(CHECKS)/gate_share/sim.log)"; exit 1; \
+	fi; \
+	sed -n 's/^GATE exseq_slice_tb\.dut\.\(.*\)\.probe cycles \([0-9]*\) open \([0-9]*\) share \(.*\)$$/\1 \2 \3 \4/p' \
+		$(CHECKS)/gate_share/sim.log | sort | tee $(CHECKS)/gate_share/table.txt
