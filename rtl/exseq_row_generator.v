@@ -38,6 +38,7 @@ module exseq_row_generator #(
 
     // issue register, read by the window and the writer
     output reg  [7:0]   read_banks,
+    output reg  [7:0]   read_enables,       // banks whose macro reads, a subset of read_banks
     output reg  [9:0]   read_slot_a,
     output reg  [9:0]   read_slot_b,
     output reg  [1:0]   read_word,
@@ -103,6 +104,33 @@ module exseq_row_generator #(
             for (bank = 0; bank < 8; bank = bank + 1) begin
                 distance       = bank[2:0] - first;
                 banks_of[bank] = (distance == 3'd0) | (distance == 3'd1) | (distance == 3'd3) | (distance == 3'd4);
+            end
+        end
+    endfunction
+
+    // Of the four banks of banks_of, only those that some mirror of the word
+    // takes pixels from are read. The merge start comes last out of its
+    // search, so offset + merge start is compared with 64 as merge start
+    // against 64 - offset, which is ready earlier.
+    function [7:0] enables_of;
+        input [2:0] first;
+        input [5:0] offset;
+        input [6:0] merge_start;
+        reg   [2:0] distance;
+        reg   [5:0] room;               // 64 - offset, for a nonzero offset
+        reg         a_high;
+        reg         b_low;
+        reg         b_high;
+        integer     bank;
+        begin
+            room   = 6'd0 - offset;
+            a_high = (offset != 6'd0) & (merge_start[6] | (merge_start[5:0] > room));
+            b_low  = ~merge_start[6] & ((offset == 6'd0) | (merge_start[5:0] < room));
+            b_high = ~merge_start[6] & (offset != 6'd0);
+            for (bank = 0; bank < 8; bank = bank + 1) begin
+                distance         = bank[2:0] - first;
+                enables_of[bank] = (distance == 3'd0) | ((distance == 3'd1) & a_high) |
+                                   ((distance == 3'd3) & b_low) | ((distance == 3'd4) & b_high);
             end
         end
     endfunction
@@ -360,21 +388,24 @@ module exseq_row_generator #(
     wire [9:0]  slot_b = word_step ? current_slot2 : current_slot1;
 
     wire [2:0]  first_bank  = {1'b0, current_word} + slot_a[2:0] + {slot_a[1:0], 1'b0};
+    wire [6:0]  merge_start = merge_start_of(word_offsets);
 
     // ISSUE REGISTER
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid <= 1'b0;
-            issue_last  <= 1'b0;
-            read_banks  <= 8'd0;
-            read_word   <= 2'd0;
-            issue_block <= 4'd0;
+            issue_valid  <= 1'b0;
+            issue_last   <= 1'b0;
+            read_banks   <= 8'd0;
+            read_enables <= 8'd0;
+            read_word    <= 2'd0;
+            issue_block  <= 4'd0;
         end else begin
-            issue_valid <= issue;
-            issue_last  <= issue & current_last;
-            read_banks  <= issue ? banks_of(first_bank) : 8'd0;
-            read_word   <= current_word;
-            issue_block <= current_block;
+            issue_valid  <= issue;
+            issue_last   <= issue & current_last;
+            read_banks   <= issue ? banks_of(first_bank) : 8'd0;
+            read_enables <= issue ? enables_of(first_bank, current_offset, merge_start) : 8'd0;
+            read_word    <= current_word;
+            issue_block  <= current_block;
         end
     end
 
@@ -385,7 +416,7 @@ module exseq_row_generator #(
         issue_row         <= current_mirror;
         issue_offset      <= current_offset;
         issue_phase       <= current_phase;
-        issue_merge_start <= merge_start_of(word_offsets);
+        issue_merge_start <= merge_start;
     end
 
     // PASS POSITION

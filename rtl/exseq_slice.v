@@ -119,6 +119,7 @@ module exseq_slice #(
     wire [11:0]  release_limit;
     wire [11:0]  written_row;
     wire [7:0]   read_banks;
+    wire [7:0]   read_enables;
     wire [9:0]   read_slot_a;
     wire [9:0]   read_slot_b;
     wire [1:0]   read_word;
@@ -196,6 +197,7 @@ module exseq_slice #(
         .enable_write_valid  (enable_write_valid),
         .word_taken          (word_taken),
         .read_banks          (read_banks),
+        .read_enables        (read_enables),
         .read_slot_a         (read_slot_a),
         .read_slot_b         (read_slot_b),
         .read_word           (read_word),
@@ -222,7 +224,7 @@ module exseq_slice #(
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
-        .read_banks      (read_banks),
+        .read_enables    (read_enables),
         .read_group_a    (read_slot_a[9:3]),
         .read_group_b    (read_slot_b[9:3]),
         .read_word       (read_word),

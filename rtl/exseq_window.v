@@ -6,7 +6,7 @@ module exseq_window (
     input  wire         scan_en,
 
     // mirror word reads
-    input  wire [7:0]   read_banks,
+    input  wire [7:0]   read_enables,
     input  wire [6:0]   read_group_a,    // slot >> 3 of rows A and A + 1
     input  wire [6:0]   read_group_b,
     input  wire [1:0]   read_word,
@@ -22,8 +22,9 @@ module exseq_window (
 );
 
     // READ ADDRESSES
-    // Word w of slot s sits at 5 (s >> 3) + w, so each word reads two
-    // neighbouring addresses in row A and two in row A + 1.
+    // Word w of slot s sits at 5 (s >> 3) + w, so a mirror word's addresses
+    // are two neighbours in row A and two in row A + 1. Only the banks in
+    // read_enables read theirs.
     wire [8:0] base_a = {read_group_a, 2'b00} + {2'b00, read_group_a};
     wire [8:0] base_b = {read_group_b, 2'b00} + {2'b00, read_group_b};
 
@@ -52,13 +53,13 @@ module exseq_window (
                 endcase
             end
 
-            assign address = read_banks[bank] ? read_address : write_address;
+            assign address = read_enables[bank] ? read_address : write_address;
 
             exseq_window_bank u_bank (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .scan_en    (scan_en),
-                .read       (read_banks[bank]),
+                .read       (read_enables[bank]),
                 .write      (write),
                 .address    (address),
                 .write_data (write_data),
