@@ -3,6 +3,7 @@
 module exseq_output_fifo (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        write_valid,
     input  wire [63:0] write_data,
@@ -25,24 +26,44 @@ module exseq_output_fifo (
     localparam DEPTH = 11;
 
     // STORAGE
-    reg  [78:0] entry [0:DEPTH-1];
-    reg  [3:0]  write_pointer;
-    reg  [3:0]  read_pointer;
-    reg  [3:0]  count;
+    wire [78:0]         entries [0:DEPTH-1];
+    reg  [3:0]          write_pointer;
+    reg  [3:0]          read_pointer;
+    reg  [3:0]          count;
 
-    wire        empty = (count == 4'd0);
-    wire        load  = ~empty & (~fmt_valid | fmt_ready);
+    wire                empty = (count == 4'd0);
+    wire                load  = ~empty & (~fmt_valid | fmt_ready);
 
     // The pointers never pass the last entry, but the index is held in range
     // so that the states beyond it read a defined entry.
-    wire [3:0]  read_index = (read_pointer < DEPTH) ? read_pointer : 4'd0;
-    wire [78:0] head  = entry[read_index];
+    wire [3:0]          read_index = (read_pointer < DEPTH) ? read_pointer : 4'd0;
+    wire [78:0]         head       = entries[read_index];
 
-    always @(posedge clk) begin
-        if (write_valid) begin
-            entry[write_pointer] <= {write_last, write_block, write_row, write_data};
+    genvar position;
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : gen_entry_gate
+            localparam [3:0] INDEX = position;
+
+            reg  [78:0] entry;
+            wire        entry_write = write_valid & (write_pointer == INDEX);
+            wire        entry_clk;
+
+            exseq_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (entry_write),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (entry_write) begin
+                    entry <= {write_last, write_block, write_row, write_data};
+                end
+            end
+
+            assign entries[position] = entry;
         end
-    end
+    endgenerate
 
     // POINTERS
     always @(posedge clk or negedge rst_n) begin
@@ -76,7 +97,16 @@ module exseq_output_fifo (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        output_clk;
+
+    exseq_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             fmt_data  <= 64'd0;
             fmt_row   <= 10'd0;

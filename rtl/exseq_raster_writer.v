@@ -197,15 +197,44 @@ module exseq_raster_writer (
     end
 
     // BAD FLAGS
-    reg  [775:0] bad_flags;
+    // One gate for each group of 64 slots, the last group holding 8. The
+    // groups are this large to keep the count of ruled gate nets down.
+    wire [775:0] bad_flags;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bad_flags <= 776'd0;
-        end else if (row_end) begin
-            bad_flags[head_slot] <= row_bad;
+    genvar group;
+    generate
+        for (group = 0; group < 13; group = group + 1) begin : gen_bad_flag_gate
+            localparam [3:0] INDEX = group;
+            localparam       SLOTS = (group == 12) ? 8 : 64;
+
+            reg  [SLOTS-1:0] flags;
+            wire             flag_write = row_end & (head_slot[9:6] == INDEX);
+            wire             flag_clk;
+
+            exseq_clock_gate u_bad_flag_gate (
+                .clk       (clk),
+                .enable    (flag_write),
+                .scan_en   (scan_en),
+                .gated_clk (flag_clk)
+            );
+
+            integer slot;
+
+            always @(posedge flag_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    flags <= {SLOTS{1'b0}};
+                end else if (flag_write) begin
+                    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+                        if (head_slot[5:0] == slot[5:0]) begin
+                            flags[slot] <= row_bad;
+                        end
+                    end
+                end
+            end
+
+            assign bad_flags[64*group +: SLOTS] = flags;
         end
-    end
+    endgenerate
 
     // Slots past the last row read as good, so that no lookup leaves the flags.
     wire        slot_a_valid = (lookup_slot_a <= 10'd775);

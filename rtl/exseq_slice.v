@@ -286,6 +286,7 @@ module exseq_slice #(
     exseq_output_fifo u_output_fifo (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .write_valid (out_valid),
         .write_data  (out_data),
         .write_row   (out_row),
