@@ -134,8 +134,10 @@ takes the next slot, the bad flag of the slot is set, DROPPED_ROWS counts
 it, and every mirror word that reads it is blanked. A good row clears the
 flag of its slot. The upper 32 bits of beat 4 are written as 0.
 
-Writes and reads share the banks. A mirror word reads four banks in one
-cycle, and a write goes into a cycle in which its bank is not read. A write
+Writes and reads share the banks. Each issued mirror word claims its four
+banks for one cycle, and a write goes into a cycle in which its bank is not
+claimed. A word claims all four banks even when it reads fewer of them (see
+Bank reads), so the write slots do not depend on the row offsets. A write
 that has waited eight cycles takes a *write slot*: the generator issues no
 word in the next cycle, so every bank is free. SCROLL is at most 8, so with
 at most eight new rows of five beats a frame, a frame takes at most 3,072 + 40 cycles, inside the
@@ -217,7 +219,7 @@ Units
      - ``exseq_raster_writer``
      - input register at the west edge, eight-beat write queue, row beat
        counter, row and slot pointers, written-up-to pointer, bad flags of
-       the 776 slots, release check against ``min R[b]``
+       the 776 slots in 13 gated groups, release check against ``min R[b]``
    * - window buffer
      - ``exseq_window``, ``exseq_window_bank`` x8
      - eight 512x64 banks, each with its own address, write data and read
@@ -237,8 +239,8 @@ Units
        fill and ring writes
    * - output FIFO
      - ``exseq_output_fifo``
-     - 12 entries of data, row, block and last, registered outputs at the
-       notch corner
+     - 12 entries of data, row, block and last (11 stored, each behind its
+       own gate, and the gated output register at the notch corner)
    * - register ring
      - ``exseq_ring``, ``exseq_config_sync``
      - ring segment and registers on ``clk_ring``, configuration and status
@@ -294,6 +296,85 @@ keep the stream going through a single-cycle stall, so the FIFO has 12
 entries. The FIFO pops and its output register loads on the live
 ``fmt_valid`` and ``fmt_ready`` of the same cycle. The registered copy of
 ``fmt_ready`` feeds only the credit count.
+
+Bank reads
+----------
+
+A bank is read only when the output word takes a mirror from it. The issue
+register sets ``read_enables`` beside ``read_banks``, from the same first
+bank, column offset and merge start, and the window's banks take their
+reads from ``read_enables``. The enables are only a sink of the issue values, so the
+one-cycle loop is no longer than before. The writer still arbitrates on
+``read_banks``, the four-bank pattern, so the write conflicts, the write
+slots, ``ras_ready`` and the frame timing are those of a window that reads
+all four banks.
+
+The rule follows from the aligner. With column offset ``o`` (0 to 63) and
+merge start ``m`` (the first mirror that takes row ``A + 1``, 64 for none),
+the aligner forms ``span_a`` from banks ``b0`` (bits 0 to 63) and
+``b0 + 1`` (bits 64 to 126), and ``span_b`` from ``b0 + 3`` and ``b0 + 4``
+in the same way. Output bit ``i`` takes ``span_a[o + i]`` for ``i < m`` and
+``span_b[o + i]`` for ``i >= m``. Mirror ``i`` therefore takes a second word
+when ``o + i >= 64``:
+
+- The mirrors below ``m`` reach ``b0 + 1`` when the last of them,
+  ``m - 1``, does, that is when ``o + m > 64``.
+- Mirrors from ``m`` exist only for ``m < 64``. The first of them stays in
+  ``b0 + 3`` when ``o + m < 64``, and the last, 63, reaches ``b0 + 4`` when
+  ``o`` is not 0.
+- ``m`` is never 0, because a word whose first mirror already takes the
+  later row is read from that row as row ``A`` with ``m = 64``. Mirror 0
+  then always takes ``b0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - holds
+     - read when
+   * - ``b0``
+     - row ``A``, word ``k``
+     - always
+   * - ``b0 + 1``
+     - row ``A``, word ``k + 1``
+     - ``o + m > 64``
+   * - ``b0 + 3``
+     - row ``A + 1``, word ``k``
+     - ``m < 64`` and ``o + m < 64``
+   * - ``b0 + 4``
+     - row ``A + 1``, word ``k + 1``
+     - ``m < 64`` and ``o`` not 0
+
+The hardware compares ``m`` with ``64 - o`` rather than adding the two,
+because ``m`` settles late in the issue cycle.
+
+A bank that is claimed but not read sees neither a read nor a write in that
+cycle, so its gate stays shut and its capture registers keep their last
+value, which after reset is unknown. The funnel shift and the merge mask
+select none of those bits, and in the RTL the unknown bits are ANDed with 0.
+The first words after a reset pass the bench with unknown bits in the
+shifted data and none at the output, on the RTL and on the synthesized
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload case, in simulation
+     - four-bank reads
+     - reads by use
+   * - bank reads per issued word
+     - 4.00
+     - 2.25
+   * - macro reads (12,288 words)
+     - 49,152
+     - 27,648
+   * - open edges of the eight bank gates (15,396 cycles)
+     - 84,761
+     - 64,372
+
+The figures were measured in simulation of the workload case, the
+four-bank reads on the RTL before the change and the reads by use on the
+RTL of this revision.
 
 The one-cycle loop
 ------------------
@@ -437,9 +518,112 @@ Clock gates
 -----------
 
 Each clock gate is an ``exseq_clock_gate`` around the kit's
-``sg13g2_slgcp_1``, with its test enable on ``scan_en``. Gates sit on each
-window bank's registers, the column enable registers, the raster writer's
-queue, the dose register file and the ring's transfer registers.
+``sg13g2_slgcp_1``, with its test enable on ``scan_en``. The table gives
+every gate, with the registers that each one clocks in the synthesized
+netlist of this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - enable
+     - registers
+     - gates x registers
+   * - ``u_window.gen_bank[n].u_bank.u_clock_gate``
+     - core
+     - a read or write of the bank, and the edge after (two after a read)
+     - access and capture registers of a bank
+     - 8 x 141
+   * - ``u_column_enables.u_clock_gate``
+     - core
+     - a read or write, and the edge after (two after a read)
+     - access and capture registers of the column enable bank
+     - 1 x 138
+   * - ``u_raster_writer.u_queue_gate``
+     - core
+     - a push into the write queue
+     - write queue
+     - 1 x 520
+   * - ``u_raster_writer.gen_bad_flag_gate[g].u_bad_flag_gate``
+     - core
+     - the row end that writes a slot from ``64 g`` to ``64 g + 63``
+     - bad flags of that group, the last group holding slots 768 to 775
+     - 12 x 64, 1 x 8
+   * - ``u_row_generator.u_table_gate``
+     - core
+     - the 15 cycles of a column origin table refill
+     - column origin table
+     - 1 x 330
+   * - ``u_row_generator.gen_context[b].u_dose_gate``
+     - core
+     - the write-back of block ``b``
+     - dose register file of the block
+     - 16 x 96
+   * - ``u_output_fifo.gen_entry_gate[e].u_entry_gate``
+     - core
+     - a write into entry ``e``
+     - one stored FIFO entry
+     - 11 x 79
+   * - ``u_output_fifo.u_output_gate``
+     - core
+     - a load of the output register
+     - ``fmt_data``, ``fmt_row``, ``fmt_block`` and ``fmt_last``
+     - 1 x 79
+   * - ``u_ring.u_config_sync.u_hold_gate``
+     - ring
+     - launch of a transfer
+     - held payload
+     - 1 x 101
+   * - ``u_ring.u_config_sync.u_staging_gate``
+     - core
+     - capture of a transfer
+     - staging payload
+     - 1 x 101
+   * - ``u_ring.u_config_sync.u_pending_gate``
+     - core
+     - load of a pending set
+     - pending set
+     - 1 x 79
+   * - ``u_ring.u_config_sync.u_mask_gate``
+     - core
+     - the 256 steps of the row offset mask
+     - pending row offset mask
+     - 1 x 256
+   * - ``u_ring.u_config_sync.u_active_gate``
+     - core
+     - an apply
+     - active configuration and row offset mask
+     - 1 x 306
+   * - ``u_ring.u_config_sync.u_enable_word_gate``
+     - core
+     - load of a column enable word
+     - column enable address and word
+     - 1 x 70
+   * - ``u_ring.u_config_sync.u_status_hold_gate``
+     - core
+     - launch of a status transfer
+     - held status
+     - 1 x 64
+   * - ``u_ring.u_config_sync.u_status_staging_gate``
+     - ring
+     - capture of a status transfer
+     - staged status
+     - 1 x 64
+
+The pending set holds 99 bits, of which synthesis keeps the 79 that are
+read. Of 8,449 registers, 6,417 are on a gated clock, 1,587 on the
+free-running ``clk_core`` and 445 on ``clk_ring``.
+
+The four status counters (FRAME_COUNT, BLANKED_WORDS, DROPPED_ROWS and
+LATE_COMMITS) stay on the free-running clock although they seldom count.
+Metal revision 1 finds the BLANKED_WORDS increment by the fan-in of the
+counter's registers, and its patch must apply to their lines unchanged.
+
+Every gate's clock input is a net of the gate level of the clock rule (see
+Clock and reset distribution). The bad flags are gated in groups of 64
+slots rather than smaller ones to keep the number of new ruled nets near
+the raster writer and the inside corner small.
 
 Clock and reset distribution
 ----------------------------
