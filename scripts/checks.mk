@@ -30,10 +30,10 @@ CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
 	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
-	ruled-list ruled-list-bad congestion crosstalk-bad
-checks: xprop scan-flush hold-share clock-report spare-reach reset-report
+	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before
+checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
-	spare-skips-bad reset-report-bad
+	spare-skips-bad reset-report-bad read-count-bad read-skip-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
 sim_verdict = \
@@ -226,6 +226,91 @@ spare-skips-bad:
 	elif grep -q 'unclocked register pins that are not spares, such as plain_g000_reg/CLK' $(SPARE_BAD)/checks.log; then \
 		echo "spare-skips-bad: unclocked-register check PASS, it failed on the renamed register"; \
 	else echo "spare-skips-bad: unclocked-register check FAIL, it failed for another reason (log $(SPARE_BAD)/checks.log)"; exit 1; fi
+
+# WINDOW READS
+# Every bench case of the design, with the read monitor bound into the testbench. The monitor
+# compares each issued word's bank reads with the banks that the word's mirrors take pixels from,
+# or with all four of its banks under +read_rule=four.
+READ_COUNT = $(CHECKS)/read_count
+READ_MONITOR = tests/read_count_monitor.sv
+READ_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+READ_CASES := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# read_count_run(label, folder, RTL files, monitor or nothing, monitor plusargs): a line a case, each
+# case's verdict in folder/verdicts, and a failure if any case failed. Without a monitor only the
+# bench's own verdict counts.
+read_count_run = rm -rf $(2) && mkdir -p $(2) && failed=0 && \
+	for case in $(READ_CASES); do \
+		name=$$(echo $$case | sed 's/^+test=//; s/,+/_/g; s/=//g'); log=$(2)/$$name.log; \
+		$(call simulate,exseq_slice_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(3) $(READ_BENCH) $(4) $$(echo $$case | tr , ' ') $(5),$$log); \
+		status=$$?; \
+		sed -n "s/^READ COUNT: \([a-z]\)/$(1): $$name: \1/p" $$log; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& { [ -z "$(4)" ] || grep -q '^READ COUNT PASS' $$log; }; then \
+			verdict=PASS; \
+		else \
+			reason=$$(grep -m1 -o 'READ COUNT FAIL.*' $$log || grep -m1 -o 'BENCH FAIL.*' $$log); \
+			verdict="FAIL, $${reason:-the simulator stopped with status $$status} (log $$log)"; failed=$$((failed + 1)); \
+		fi; \
+		echo "$$name $$verdict" >> $(2)/verdicts; \
+		echo "$(1): $$name: $$verdict"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(1): PASS, $(words $(READ_CASES)) cases"; \
+	else echo "$(1): FAIL, $$failed of $(words $(READ_CASES)) cases"; exit 1; fi
+
+read-count:
+	@$(call read_count_run,read-count,$(READ_COUNT),$(CHECK_RTL),$(READ_MONITOR),)
+
+# A copy of the RTL whose window reads all four banks of every word, as the issue register's
+# read_banks gives them. Every case that fails must fail on extra reads alone, with the bench passing.
+READ_COUNT_BAD = $(CHECKS)/read_count_bad
+read-count-bad:
+	@rm -rf $(READ_COUNT_BAD) && mkdir -p $(READ_COUNT_BAD)/rtl && cp $(CHECK_RTL) $(READ_COUNT_BAD)/rtl/
+	@sed -i '/exseq_window u_window/,/);/ s/\(\.read_enables *\)(read_enables)/\1(read_banks)/' $(READ_COUNT_BAD)/rtl/exseq_slice.v
+	@sed -n '/exseq_window u_window/,/);/p' $(READ_COUNT_BAD)/rtl/exseq_slice.v | grep -q '\.read_enables *(read_banks)' || \
+		{ echo "read-count-bad: FAIL, the window takes no read_enables to replace"; exit 1; }
+	@if ( $(call read_count_run,read-count,$(READ_COUNT_BAD)/run,$(addprefix $(READ_COUNT_BAD)/rtl/,$(notdir $(CHECK_RTL))),$(READ_MONITOR),) ); then \
+		echo "read-count-bad: FAIL, the check passed a window that reads all four banks"; exit 1; \
+	fi; \
+	verdicts=$(READ_COUNT_BAD)/run/verdicts; \
+	right=$$(grep -c ' FAIL, READ COUNT FAIL: [0-9]* words read banks that the rule does not need (' $$verdicts); \
+	others=$$(grep ' FAIL' $$verdicts | grep -vc ' FAIL, READ COUNT FAIL: [0-9]* words read banks that the rule does not need ('); \
+	benches=$$(grep -L '^BENCH PASS' $(READ_COUNT_BAD)/run/*.log | wc -l); \
+	if [ $$right -gt 0 ] && [ $$others -eq 0 ] && [ $$benches -eq 0 ]; then \
+		echo "read-count-bad: PASS, the check failed $$right cases on extra reads alone, the bench passed all"; \
+	else \
+		echo "read-count-bad: FAIL, $$right cases failed on extra reads, $$others for another reason," \
+			"$$benches without the bench's pass line (verdicts $$verdicts)"; exit 1; \
+	fi
+
+# A copy of the RTL whose window never reads bank b0 + 4, the second word of row A + 1. The bench
+# alone, without the monitor, must fail on some case.
+READ_SKIP_BAD = $(CHECKS)/read_skip_bad
+read-skip-bad:
+	@rm -rf $(READ_SKIP_BAD) && mkdir -p $(READ_SKIP_BAD)/rtl && cp $(CHECK_RTL) $(READ_SKIP_BAD)/rtl/
+	@sed -i "s/^\( *\.read *\)(\(read_[a-z_]*\[bank\]\))/\1(\2 \& (offset != 3'd4))/" $(READ_SKIP_BAD)/rtl/exseq_window.v
+	@grep -q "\.read *(read_[a-z_]*\[bank\] & (offset != 3'd4))" $(READ_SKIP_BAD)/rtl/exseq_window.v || \
+		{ echo "read-skip-bad: FAIL, the window has no bank read to cut"; exit 1; }
+	@if ( $(call read_count_run,bench,$(READ_SKIP_BAD)/run,$(addprefix $(READ_SKIP_BAD)/rtl/,$(notdir $(CHECK_RTL))),,) ); then \
+		echo "read-skip-bad: FAIL, the bench passed a window that never reads b0 + 4"; exit 1; \
+	fi; \
+	caught=$$(grep ' FAIL, BENCH FAIL' $(READ_SKIP_BAD)/run/verdicts | cut -d' ' -f1 | paste -sd' '); \
+	if [ -n "$$caught" ]; then \
+		echo "read-skip-bad: PASS, the bench failed a window that never reads b0 + 4 in $$caught"; \
+	else \
+		echo "read-skip-bad: FAIL, no case failed with the bench's own failure (verdicts $(READ_SKIP_BAD)/run/verdicts)"; exit 1; \
+	fi
+
+# The release 1.2 RTL, whose window reads all four banks of every issued word.
+READ_BEFORE = $(CHECKS)/read_count_before
+READ_BEFORE_COMMIT = 0280db7
+read-count-before:
+	@rm -rf $(READ_BEFORE) && mkdir -p $(READ_BEFORE)/rtl
+	@for file in $(CHECK_RTL); do \
+		git show $(READ_BEFORE_COMMIT):$$file > $(READ_BEFORE)/rtl/$$(basename $$file) || \
+			{ echo "read-count-before: FAIL, no $$file in $(READ_BEFORE_COMMIT)"; exit 1; }; \
+	done
+	@$(call read_count_run,read-count-before,$(READ_BEFORE)/run,$(addprefix $(READ_BEFORE)/rtl/,$(notdir $(CHECK_RTL))),$(READ_MONITOR),+read_rule=four)
 
 .DEFAULT_GOAL := $(goal_before_checks)
 
