@@ -503,11 +503,74 @@ sum of the distances to its loads (``buf_4`` beyond 150 um, ``buf_8``
 beyond 300 um, ``buf_16`` beyond 600 um). The nets above the leaf nets,
 the root's included, route at twice the minimum spacing.
 
+Registers without a reset take their reset pin from a tie cell, since the
+kit has no scan flop without one, and the memories' bit mask, delay and
+BIST pins are tied as well. Synthesis gives one tie cell for each constant.
+Through the first placement every tied pin keeps a tie cell of its own,
+because a timing-driven placement buffers a large constant net into a tree
+of weak cells. After it, pins that lie close together share one tie cell:
+
+- at most 4 pins a tie cell, whose bounding box has a half perimeter of at
+  most 50 um
+- the tie cell is placed at the pins' centre, and the placements that
+  follow legalize it
+- the tie cells and their nets are held from then on, so no repair, clock
+  tree step, routing repair or ECO buffers, sizes or merges them
+- the spare groups keep their own tie cells
+
+Tie nets into a register's reset or set pin or into a memory belong to the
+reset class. The kit's tie cells have no timing arc, so the router's timer
+gives a tie net no transition and the crosstalk estimate passes over it. We
+saw this on copies of the final A layout. A tie cell driving six reset pins
+over 993 um of routed wire was not flagged, and three reset tree nets that
+the estimate flagged at 0.78 to 0.80 with ``buf_1`` drivers were no longer
+flagged once the tree's root buffer took its input from a tie cell. A tie
+net of the reset class must therefore also stay within 200 um of routed
+wire, which the crosstalk step measures. That is under 0.4 of the shortest
+reset net that the estimate has flagged (534 um, driven by ``buf_2``). How
+a tie cell's hold on its net compares with a ``buf_2`` is not known, so the
+limit stands in for the estimate and gives no measured margin.
+
+The fanout and reach were chosen on trial builds of A and of a B built from
+it, with the tie nets in the reset class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins a tie cell, reach
+     - tie cells on A and B
+     - cell area of A
+     - longest tie net, A and B
+     - nets flagged, A and B
+   * - 1 (release 1.2)
+     - 7,123
+     - 885,366 um2
+     - one pin a net
+     - none
+   * - 4, 50 um
+     - 1,846
+     - 837,875 um2
+     - 113 um
+     - none
+   * - 8, 100 um
+     - 917
+     - 830,743 um2
+     - 185 um
+     - none
+
+The 7,123 tied pins need at least four a tie cell to bring the tie cells
+near 1,800. With 8 pins and 100 um the longest tie net comes within 8% of
+the length limit, while 4 pins and 50 um keep it at 57% of the limit, so
+the flow takes 4 and 50 um. The tie cells then take 13,398 um2, 1.6% of the
+cell area, against 51,696 um2 before.
+
 The router's crosstalk estimate judges the nets ahead of set and reset
 pins and the nets into the SRAMs, with their drivers, wires and
 neighbours. It must flag no clock or reset net on any final layout, and
 the flow stops on one after the base flow, after the B stepping's ECO and
-after each metal ECO. The estimate is no timing analysis with crosstalk:
+after each metal ECO. The same step stops on a tie net of the reset class
+over its length limit, and a metal ECO must leave the tie nets' wires as
+they are, like those of the clock and reset nets. The estimate is no timing analysis with crosstalk:
 it does not judge the clock pins of registers, data nets or the delay that
 switching neighbours add.
 

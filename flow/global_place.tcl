@@ -10,7 +10,7 @@ source [file dirname [info script]]/bank_registers.tcl
 # Registers without a reset take their reset pin from a tie cell, and synthesis gives one tie cell for
 # over 5,000 such pins. The timing-driven placement then buffered that constant net into a tree of
 # weak cells, whose slews the timer leaves at zero but sign-off measures (1.22 ns against 1.2). Each
-# pin gets a tie cell of its own, and the gap of one micron keeps later repairs from merging them.
+# pin gets a tie cell of its own through the first placement, and near pins share one after it.
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
@@ -22,6 +22,8 @@ source [file dirname [info script]]/reset_tree.tcl
 
 # SCAN STITCHING
 source [file dirname [info script]]/scan_stitch.tcl
+
+source [file dirname [info script]]/tie_cells.tcl
 
 # PORT BUFFERS AND SECOND PLACEMENT
 buffer_ports

@@ -94,6 +94,31 @@ proc reset_nets {} {
     return $nets
 }
 
+# Shared tie nets into a register's reset or set pin or into a memory, where a glitch from coupling
+# could clear registers or upset a memory. Each entry is {loads kind}, kind being register, memory or
+# both. The spare groups' own ties stay within their group and are left out.
+proc tie_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
+        set net [output_net $inst]
+        if {$net eq "NULL"} continue
+        set kinds {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict set kinds memory 1
+            } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                dict set kinds register 1
+            }
+        }
+        if {[dict size $kinds]} { dict set nets [$net getName] [list $loads [join [lsort [dict keys $kinds]] +]] }
+    }
+    return $nets
+}
+
 # ROUTING RULES
 # Clock nets of the named levels route at double spacing, and at double width on Metal4 and Metal5.
 # Reset tree nets above the leaves, the root's included, route at double spacing.
@@ -164,9 +189,9 @@ proc restore_rules {lifted} {
     }
 }
 
-# Clock and reset nets, a name a line, which a metal-only change must leave as they are
+# Clock, reset and tie nets, a name a line, which a metal-only change must leave as they are
 proc write_held_nets {file} {
-    set names [lsort [concat [dict keys [clock_tree_nets]] [dict keys [reset_nets]]]]
+    set names [lsort [concat [dict keys [clock_tree_nets]] [dict keys [reset_nets]] [dict keys [tie_nets]]]]
     set output [open $file w]
     puts -nonewline $output [join $names \n]\n
     close $output

@@ -262,27 +262,40 @@ congestion:
 		--rules $(CHECK_FLOW)/6_cts.rules | tee $(CHECKS)/congestion.rpt
 
 # CROSSTALK ESTIMATE
-# The base flow's last stage, the B stepping's ECO and the metal ECO must each stop on a copy of the
-# A layout whose upper reset tree buffers are cut to the smallest size at global route.
+# The base flow's last stage, the B stepping's ECO and the metal ECO must each stop on two copies of
+# the A layout at global route: one whose upper reset tree buffers are cut to the smallest size, and
+# one in which a shared tie cell drives reset pins strung out over about 800 um. The estimate itself
+# passes over tie nets, so the second stops on the tie nets' length limit.
 BAD_CROSSTALK = $(CHECKS)/crosstalk_bad
-# stops_on_crosstalk(label, folder, stage script, constraints, start): the stage must pass and the estimate stop
+# stops_on_crosstalk(label, folder, stage script, constraints, start, bad copy, class): the stage must
+# pass and the estimate stop on a net of the class
 define stops_on_crosstalk
 	@RESULTS=$(BAD_CROSSTALK)/$(2) START=$(5) SDC=$(4) $(call layout,$(3),$(BAD_CROSSTALK)/$(2).log) || \
 		{ echo "crosstalk-bad: FAIL, $(1) stopped before the estimate (log $(BAD_CROSSTALK)/$(2).log)"; exit 1; }
 	@if RESULTS=$(BAD_CROSSTALK)/$(2) SDC=$(4) STAGE=$(2) $(call layout,flow/crosstalk.tcl,$(BAD_CROSSTALK)/$(2)_crosstalk.log); then \
-		echo "crosstalk-bad: FAIL, the estimate passed $(1) with the weakened reset tree"; exit 1; \
-	elif grep -q 'crosstalk: .* has flagged clock or reset nets' $(BAD_CROSSTALK)/$(2)_crosstalk.log; then \
-		echo "crosstalk-bad: PASS, $(1) stopped: $$(grep -m1 -o 'crosstalk: .* has flagged.*' $(BAD_CROSSTALK)/$(2)_crosstalk.log | cut -c1-160)"; \
-	else echo "crosstalk-bad: FAIL, the estimate on $(1) stopped for another reason (log $(BAD_CROSSTALK)/$(2)_crosstalk.log)"; exit 1; fi
+		echo "crosstalk-bad: FAIL, the estimate passed $(1) with $(6)"; exit 1; \
+	elif grep -q 'crosstalk: .* has flagged clock, reset or tie nets: .*($(7)' $(BAD_CROSSTALK)/$(2)_crosstalk.log; then \
+		echo "crosstalk-bad: PASS, $(1) with $(6) stopped: $$(grep -m1 -o 'crosstalk: .* has flagged.*' $(BAD_CROSSTALK)/$(2)_crosstalk.log | cut -c1-160)"; \
+	else echo "crosstalk-bad: FAIL, the estimate on $(1) with $(6) stopped for another reason (log $(BAD_CROSSTALK)/$(2)_crosstalk.log)"; exit 1; fi
+endef
+
+# bad_route(folder, copy script): the copy at global route, then its detailed route
+define bad_route
+	@RESULTS=$(BAD_CROSSTALK)/$(1) START=build/flow STAGE=7_groute SDC=constraints/func.sdc \
+		$(call layout,$(2),$(BAD_CROSSTALK)/$(1)_copy.log) || \
+		{ echo "crosstalk-bad: FAIL, no bad copy from $(2) (log $(BAD_CROSSTALK)/$(1)_copy.log)"; exit 1; }
+	@RESULTS=$(BAD_CROSSTALK)/$(1) SDC=constraints/func.sdc \
+		$(call layout,flow/detail_route.tcl,$(BAD_CROSSTALK)/$(1)_detail_route.log)
 endef
 
 crosstalk-bad:
 	@rm -rf $(BAD_CROSSTALK) && mkdir -p $(BAD_CROSSTALK)
 	@test -f build/flow/7_groute.odb || { echo "crosstalk-bad: FAIL, no global route build/flow/7_groute.odb"; exit 1; }
-	@RESULTS=$(BAD_CROSSTALK)/route START=build/flow STAGE=7_groute SDC=constraints/func.sdc \
-		$(call layout,tests/crosstalk_bad.tcl,$(BAD_CROSSTALK)/copy.log)
-	@RESULTS=$(BAD_CROSSTALK)/route SDC=constraints/func.sdc \
-		$(call layout,flow/detail_route.tcl,$(BAD_CROSSTALK)/detail_route.log)
-	$(call stops_on_crosstalk,the base flow,route,flow/final.tcl,constraints/func.sdc,)
-	$(call stops_on_crosstalk,the B stepping's ECO,eco_b,eco/b_stepping.tcl,constraints/b/func.sdc,$(BAD_CROSSTALK)/route)
-	$(call stops_on_crosstalk,the metal ECO,revision1,eco/revision1.tcl,constraints/func.sdc,$(BAD_CROSSTALK)/route)
+	$(call bad_route,route,tests/crosstalk_bad.tcl)
+	$(call stops_on_crosstalk,the base flow,route,flow/final.tcl,constraints/func.sdc,,the weakened reset tree,reset/D)
+	$(call stops_on_crosstalk,the B stepping's ECO,eco_b,eco/b_stepping.tcl,constraints/b/func.sdc,$(BAD_CROSSTALK)/route,the weakened reset tree,reset/D)
+	$(call stops_on_crosstalk,the metal ECO,revision1,eco/revision1.tcl,constraints/func.sdc,$(BAD_CROSSTALK)/route,the weakened reset tree,reset/D)
+	$(call bad_route,tie_route,tests/crosstalk_tie_bad.tcl)
+	$(call stops_on_crosstalk,the base flow,tie_route,flow/final.tcl,constraints/func.sdc,,the long tie net,reset/tie)
+	$(call stops_on_crosstalk,the B stepping's ECO,tie_eco_b,eco/b_stepping.tcl,constraints/b/func.sdc,$(BAD_CROSSTALK)/tie_route,the long tie net,reset/tie)
+	$(call stops_on_crosstalk,the metal ECO,tie_revision1,eco/revision1.tcl,constraints/func.sdc,$(BAD_CROSSTALK)/tie_route,the long tie net,reset/tie)

@@ -118,7 +118,8 @@ bench run that holds the saturation case on the base RTL and on the
 revision 1 copy (and the base RTL failing the revision 1 expectations), the
 A layout to its final stage with the crosstalk estimate, the ruled-list
 comparison and its bad copy, the estimate stopping the base flow, the B
-stepping's ECO and the metal ECO on a weakened reset tree, and the early
+stepping's ECO and the metal ECO on a weakened reset tree and on a long
+shared tie net, and the early
 sign-off on the placed layout. A1 and B1 are judged by `make signoff` alone.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make final`, `make views` (hand-off views), `make checks` (the project's
