@@ -69,7 +69,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 # PLACEMENT
 $(STAMPS)/global: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD)/3_pdn.def flow/setup.tcl flow/global_place.tcl flow/bank_registers.tcl flow/spares.tcl flow/reset_tree.tcl \
-		flow/scan_stitch.tcl flow/tie_cells.tcl $(FUNC_SDC))
+		flow/scan_stitch.tcl flow/tie_cells.tcl flow/reset_place.tcl $(FUNC_SDC))
 
 $(BUILD)/4_global.odb: $(STAMPS)/global
 	$(LAYOUT_ENV) $(call layout,flow/global_place.tcl,$(BUILD)/4_global.log)

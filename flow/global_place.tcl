@@ -29,6 +29,7 @@ source [file dirname [info script]]/tie_cells.tcl
 buffer_ports
 hold_port_nets
 global_placement -incremental -timing_driven -density 0.6
+source [file dirname [info script]]/reset_place.tcl
 
 save_stage 4_global
 write_verilog $results/4_global.v

@@ -61,7 +61,9 @@ source [file dirname [info script]]/report_brief.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+# Hold into the window banks' data pins lost 0.09 ns from these estimates to the routed extraction,
+# where the bank taps lead their registers by about 0.45 ns, so hold is repaired to 0.1 ns here.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 detailed_placement
 global_route -end_incremental
 
