@@ -88,7 +88,8 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(BUILD)/6_cts.log)
 
 $(STAMPS)/groute: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/report_brief.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/power_recovery.tcl flow/net_classes.tcl \
+		flow/report_brief.tcl $(FUNC_SDC))
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute
 	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl,$(BUILD)/7_groute.log)

@@ -713,6 +713,54 @@ The design is flat, so timing across a hierarchy of hardened blocks does not
 apply. The static IR drop limit of 3% per rail is the whole budget of this
 level; the chip's share above the TopMetal1 supply pins is the top's.
 
+Power recovery
+--------------
+
+After the last repair on global routes, we size down combinational cells
+that have slack to spare, one step at a time (buffers and inverters from 16
+down to 1, other gates from 2 to 1). Registers keep their size, so that the
+clock pins' load on the tree stays as built. Clock tree cells, clock gates,
+delay cells, tie and spare cells, the reset trees and every cell on a held
+or ruled net are left alone. A smaller cell fits the site of the larger
+one, so nothing moves.
+
+The router's own power recovery is not used. It took transitions up to
+1.8 ns, past even the A stepping's limit, and in most runs it took its
+sizing back whole.
+
+Recovery times the design on placement estimates. The global-route
+estimates of that session gave some long nets half their extracted
+capacitance, while the placement estimates read transitions 0.03 ns below
+extraction at the median and 0.12 ns below at the 90th percentile. Each
+pass steps down the cells above a slack threshold (3.0, 2.0, 1.5, 1.2 and
+1.0 ns), and a cell that then breaks a bound goes back to its first size
+for good.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound, on placement estimates
+     - value
+   * - setup slack at slow at every changed cell's output
+     - 1.0 ns
+   * - transition at any pin
+     - 0.52 ns, or no worse than before for a pin already above it
+   * - transition bound derived from
+     - the B stepping's 0.8 ns, less its ECO's 20% margin, less 0.12 ns
+       for the estimates
+
+The slack that counts is the final layout's on extracted parasitics, which
+must keep at least 0.85 ns (10% of the period) at slow on both steppings.
+The transition bound is tighter than the B stepping's ECO target, so that
+the ECO does not size the cells back. Hold is not bounded apart, because a
+smaller combinational cell only slows its paths, but it is read at every
+corner on the final layout.
+
+On release 1.2's A layout recovery sized down 222 cells and saved about
+610 um2 of cell area. Most cells with slack to spare are at their smallest
+size already, and most of the larger ones drive nets that the transition
+bound holds, so the workload's power did not change measurably.
+
 Size
 ====
 

@@ -64,6 +64,7 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 detailed_placement
 global_route -end_incremental
+source [file dirname [info script]]/power_recovery.tcl
 
 # ANTENNAS
 global_route -start_incremental
