@@ -10,7 +10,7 @@ source [file dirname [info script]]/bank_registers.tcl
 # Registers without a reset take their reset pin from a tie cell, and synthesis gives one tie cell for
 # over 5,000 such pins. The timing-driven placement then buffered that constant net into a tree of
 # weak cells, whose slews the timer leaves at zero but sign-off measures (1.22 ns against 1.2). Each
-# pin gets a tie cell of its own through the first placement, and near pins share one after it.
+# pin gets a tie cell of its own through the placements, and near pins share one after them.
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
@@ -23,13 +23,15 @@ source [file dirname [info script]]/reset_tree.tcl
 # SCAN STITCHING
 source [file dirname [info script]]/scan_stitch.tcl
 
-source [file dirname [info script]]/tie_cells.tcl
-
 # PORT BUFFERS AND SECOND PLACEMENT
 buffer_ports
 hold_port_nets
 global_placement -incremental -timing_driven -density 0.6
 source [file dirname [info script]]/reset_place.tcl
+
+# Ties are shared once the loads are where the second placement put them, and detailed placement
+# legalizes them beside their clusters.
+source [file dirname [info script]]/tie_cells.tcl
 
 save_stage 4_global
 write_verilog $results/4_global.v

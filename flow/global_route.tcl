@@ -68,6 +68,43 @@ detailed_placement
 global_route -end_incremental
 source [file dirname [info script]]/power_recovery.tcl
 
+# RESET NETS OUTSIDE THE TREES
+# The repairs buffer the path from each reset port to its synchronizers with buf_1 cells, and one
+# such net of 360 um beside the ring data input was flagged by the crosstalk estimate at 0.72 of the
+# supply. Every free buffer or inverter on a reset net takes the trees' sizes for its span: buf_4
+# beyond 150 um, buf_8 beyond 300 um and buf_16 beyond 600 um, summed from driver to each load.
+global_route -start_incremental
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set reset_resized 0
+dict for {name entry} [reset_nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [$net isDoNotTouch]} continue
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$driver getMaster] getName] -> family size]} continue
+    lassign [centre_of $driver] x y
+    set length 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre_of [$iterm getInst]] load_x load_y
+        set length [expr {$length + (abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+    }
+    set need [expr {$length > 600 ? 16 : $length > 300 ? 8 : $length > 150 ? 4 : $size}]
+    if {$need > $size} {
+        $driver swapMaster [[ord::get_db] findMaster ${family}_$need]
+        incr reset_resized
+    }
+}
+puts "REPORT reset nets outside the trees: $reset_resized drivers raised for their span"
+detailed_placement
+global_route -end_incremental
+
 # ANTENNAS
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 20

@@ -309,4 +309,8 @@ foreach inst $placed {
     $inst setDoNotTouch 1
     [driven_net $inst] setDoNotTouch 1
 }
+
+# The buffers stay where the plan put them through the second placement, which otherwise slides a
+# buffer along its nets wherever the wire length stays the same.
+foreach inst $placed { $inst setPlacementStatus FIRM }
 dict for {reset net} $distribution { $net setDoNotTouch 1 }

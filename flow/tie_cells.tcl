@@ -1,10 +1,10 @@
 # SHARED TIE CELLS
-# Every tied pin came out of synthesis with a tie cell of its own. Once the first placement has placed
+# Every tied pin came out of synthesis with a tie cell of its own. Once the placements have placed
 # the loads, pins that lie close together share one tie cell: at most tie_fanout pins, whose bounding
 # box has a half perimeter of at most tie_reach. The spare groups keep their own tie cells. The new
 # nets and cells are held, so that no later repair buffers or merges them. A trial build can set
 # other values through TIE_FANOUT and TIE_REACH, which the stage's stamp does not see.
-set tie_fanout [expr {[info exists ::env(TIE_FANOUT)] ? $::env(TIE_FANOUT) : 4}]
+set tie_fanout [expr {[info exists ::env(TIE_FANOUT)] ? $::env(TIE_FANOUT) : 8}]
 set tie_reach [expr {[info exists ::env(TIE_REACH)] ? double($::env(TIE_REACH)) : 50.0}]   ;# um, half perimeter
 
 set block [ord::get_db_block]
@@ -111,9 +111,10 @@ foreach master [lsort [dict keys $ties]] {
     set clusters [tie_clusters $loads $tie_fanout $tie_reach]
     set index 0
     foreach members $clusters {
+        # A cell and a net of one name break netlist readers, so the cell's name says so.
         set name [format "tie_%s_%04d" $kind $index]
         set net [odb::dbNet_create $block $name]
-        set tie [odb::dbInst_create $block $cell $name]
+        set tie [odb::dbInst_create $block $cell ${name}_cell]
         [$tie findITerm $pin] connect $net
         set sum_x 0.0
         set sum_y 0.0

@@ -14,7 +14,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Register tie nets by the place of their tie cell
 set candidates {}
 foreach inst [$block getInsts] {
-    if {![regexp {^tie_high_\d+$} [$inst getName]]} continue
+    if {![regexp {^tie_high_\d+_cell$} [$inst getName]]} continue
     set net [output_net $inst]
     if {$net eq "NULL"} continue
     set registers 1
