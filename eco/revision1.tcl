@@ -64,24 +64,29 @@ if {[llength $requests] != 1} { error "the counter's fan-in starts at [llength $
 set request [$block findInst [lindex $requests 0]]
 set request_net [[$request findITerm Q] getNet]
 
-# The request reaches the counter's adder through repair buffers. The net that feeds the adder is
-# the increment net, and its loads there move to the gated request, so that the gate sits beside the
-# counter. The request's other loads, the next scan flop among them, stay.
+# The request reaches the counter's adder through repair buffers, or pairs of repair inverters. The
+# net that feeds the adder is the increment net, and its loads there move to the gated request, so
+# that the gate sits beside the counter. The request's other loads, the next scan flop among them,
+# stay. An adder that read the request inverted would need another gate, so that stops the ECO.
 set increment_nets {}
 set moved_loads {}
-set queue [list $request_net]
+set queue [list $request_net 0]
 while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net inverted]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {![dict exists $cone [$inst getName]]} continue
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_inv_} $master]} { error "the request reaches the counter through an inverter, [$inst getName]" }
-        if {[regexp {^sg13g2_buf_} $master]} {
-            lappend queue [[$inst findITerm X] getNet]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
             continue
         }
+        if {[regexp {^sg13g2_buf_} $master]} {
+            lappend queue [[$inst findITerm X] getNet] $inverted
+            continue
+        }
+        if {$inverted} { error "the counter's adder reads the request inverted at [$inst getName]" }
         dict set increment_nets [$net getName] $net
         lappend moved_loads $iterm
     }
