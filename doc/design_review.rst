@@ -12,8 +12,10 @@ found C1 to C9. A review of what had landed, after the RTL freeze, found F1
 to F3. The plan for release 1.1 (spare cells and metal revision 1) was
 reviewed before work on it and gave M1 to M4, and a review of release 1.0
 gave F4 and F5. The plan for release 1.2 (clock and reset nets on routing
-rules) was read against the requirements and gave N1 to N4. The
-specification carries every fix, and each row names the bench run or flow
+rules) was read against the requirements and gave N1 to N4, and the plan
+for release 1.3 (power and area recovery) was read against the
+requirements and the landed project and gave P1 to P4. The specification
+carries every fix, and each row names the bench run or flow
 run that covers it, or says that none does.
 
 .. list-table::
@@ -346,3 +348,54 @@ run that covers it, or says that none does.
        the ruled list is compared across A, B, A1 and B1
      - ruled-list check on the four final layouts, seen to fail on a copy
        of A with one rule removed (``make ruled-list-bad``, also in CI)
+   * - P1
+     - The kit's tie cells have no timing arc or limit, so no transition,
+       capacitance or fanout check binds a tie net. A tie shared to the
+       limits' reach would drive 8 reset pins over about 400 um with a
+       ``buf_1``-sized device, where reset nets of 534 and 544 um driven by
+       ``buf_2`` were flagged at 0.62 to 0.67 of the supply, and the
+       estimate's reset class left tie nets out, so nothing would stop it.
+     - high
+     - ties shared only within 50 um of half perimeter, 8 pins at most;
+       tie nets into reset, set and memory control or BIST pins in the
+       reset class; tie nets held and never buffered. The estimate was
+       seen to pass over tie nets, so the crosstalk step also stops on a
+       tie net of the reset class over 200 um of routed wire
+     - the crosstalk step on A, B, A1 and B1; ``make crosstalk-bad``, whose
+       copy with one tie net of 1,168 um stops the base flow, the B
+       stepping's ECO and the metal ECO
+   * - P2
+     - Gating by load share picks the status counters, which load in none
+       of the workload's cycles. A gated BLANKED_WORDS would make metal
+       revision 1's patch fail to apply and its ECO find no fan-in of the
+       counter, so A1 and B1 could not be built.
+     - medium
+     - the four status counters stay on the free-running clock, and the
+       specification's list of gates says so
+     - ``make revision1`` (the patch applies without fuzz), the metal ECOs
+       of A1 and B1 and their sign-off
+   * - P3
+     - Each new gate's clock net is a ruled gate net and its parent an
+       upper net; bad flags gated by groups of 8 slots would add 97 gates
+       and about 100 double-spaced nets beside the writer and the inside
+       corner, where 21 gcells were already over the adjusted capacity.
+     - low
+     - bad flags gated by groups of 64 slots (13 gates) and the FIFO by
+       entry (12 gates); the ruled levels restated in the specification;
+       demand judged again at every mouth, the corner and past the column
+       enable bank
+     - ``make congestion`` and the ruled count and length against release
+       1.2 in the release 1.3 run record
+   * - P4
+     - Recovery after the last repair meets nothing that checks it. The
+       flow's timer read 0.72 ns where sign-off read 0.82 ns, so a cell
+       downsized to A's 1.2 ns could sign off near 1.37 ns, and every net
+       that recovery pushes over the B ECO's margin is sized back by it,
+       spending B's move budget.
+     - low
+     - recovery holds every pin to 0.52 ns on placement estimates (B's
+       0.8 ns less the ECO's 20% and 0.12 ns for the estimates) and to
+       1.0 ns of setup slack, and the stage stops on a pin left over its
+       bound; the 0.85 ns setup floor is judged on extracted parasitics
+     - whole sign-off runs of A and B (transition, setup at slow); the
+       cells that the B ECO adds, resizes and moves against release 1.2

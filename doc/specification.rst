@@ -665,15 +665,18 @@ off only around its own repairs and puts it back before it routes.
 
 A double-spaced net keeps the track on each side free, so a bundle of n
 ruled nets takes 2n + 1 tracks where the default rule takes n, and double
-width takes about one track more a net. About 46 mm of clock wire carries
-the rule, 97% of it on Metal4 and Metal5, so the rule takes about 140 mm
-of track instead of 46, and the reset rule about 57 mm instead of 28. That
-is under 1% of the tracks of Metal2 to Metal5 over the core (about
-32,000 mm), but the ruled nets gather where the trees cross the bank
-channels and the way past the column enable bank. There they take up to 7%
-of a layer's tracks, and the global route's demand stays under 71% of the
-tracks of every layer at each channel mouth, at the inside corner and past
-the column enable bank.
+width takes about one track more a net. The clock gates of the bad flags
+and the output FIFO add 25 gate inputs and the upper nets above them, so
+the clock rule covers 262 nets and about 62 mm of wire, against 161 nets
+and 46 mm in release 1.2, and the reset rule covers 154 nets as before.
+The clock rule thus takes about 190 mm of track instead of 62, and the
+reset rule about 57 mm instead of 28. That is under 1% of the tracks of
+Metal2 to Metal5 over the core (about 32,000 mm), but the ruled nets gather
+where the trees cross the bank channels, at the inside corner beside the
+output FIFO and past the column enable bank. There they take up to 20% of
+a layer's tracks (Metal4 at the inside corner), and the global route's
+demand stays under 75% of the tracks of every layer at each channel mouth,
+at the inside corner and past the column enable bank.
 
 The reset trees are planned from the first placement as a tree of
 ``sg13g2_buf_*`` per synchronized reset. A cluster with loads straight
@@ -684,20 +687,29 @@ and clusters wider
 than 1,000 um of half perimeter are halved. Each buffer is sized for the
 slowest edge at its loads and at least for its net's length, taken as the
 sum of the distances to its loads (``buf_4`` beyond 150 um, ``buf_8``
-beyond 300 um, ``buf_16`` beyond 600 um). The nets above the leaf nets,
-the root's included, route at twice the minimum spacing.
+beyond 300 um, ``buf_16`` beyond 600 um). The buffers are held where the
+plan put them through the second placement, which otherwise slides a buffer
+along its nets wherever the wire length stays the same (a level-7 buffer
+once slid 540 um, onto a net routed to 1,251 um that the crosstalk
+estimate flagged). Detailed placement then legalizes them, and each is
+sized again for its net's length once its loads have moved. A free buffer
+or inverter on any other reset net, such as the repairs' buffers between a
+reset port and its synchronizers, is sized by the same lengths after the
+last repair. The nets above the leaf nets, the root's included, route at
+twice the minimum spacing.
 
 Registers without a reset take their reset pin from a tie cell, since the
 kit has no scan flop without one, and the memories' bit mask, delay and
 BIST pins are tied as well. Synthesis gives one tie cell for each constant.
-Through the first placement every tied pin keeps a tie cell of its own,
-because a timing-driven placement buffers a large constant net into a tree
-of weak cells. After it, pins that lie close together share one tie cell:
+Through the placements every tied pin keeps a tie cell of its own, because
+a timing-driven placement buffers a large constant net into a tree of weak
+cells. After the second placement, pins that lie close together share one
+tie cell:
 
-- at most 4 pins a tie cell, whose bounding box has a half perimeter of at
+- at most 8 pins a tie cell, whose bounding box has a half perimeter of at
   most 50 um
-- the tie cell is placed at the pins' centre, and the placements that
-  follow legalize it
+- the tie cell is placed at the pins' centre, and detailed placement
+  legalizes it
 - the tie cells and their nets are held from then on, so no repair, clock
   tree step, routing repair or ECO buffers, sizes or merges them
 - the spare groups keep their own tie cells
@@ -716,7 +728,9 @@ a tie cell's hold on its net compares with a ``buf_2`` is not known, so the
 limit stands in for the estimate and gives no measured margin.
 
 The fanout and reach were chosen on trial builds of A and of a B built from
-it, with the tie nets in the reset class:
+it, with the tie nets in the reset class. The first two trials shared the
+ties before the second placement, on the RTL of release 1.2. The last is
+the flow as it stands, on this revision's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -741,12 +755,20 @@ it, with the tie nets in the reset class:
      - 830,743 um2
      - 185 um
      - none
+   * - 8, 50 um
+     - 1,227
+     - 844,930 um2
+     - 104 um
+     - none
 
-The 7,123 tied pins need at least four a tie cell to bring the tie cells
-near 1,800. With 8 pins and 100 um the longest tie net comes within 8% of
-the length limit, while 4 pins and 50 um keep it at 57% of the limit, so
-the flow takes 4 and 50 um. The tie cells then take 13,398 um2, 1.6% of the
-cell area, against 51,696 um2 before.
+The reach sets the length of a tie net, and so its exposure to coupling,
+while the fanout sets how many registers one disturbed net can clear. A
+reach of 100 um brought the longest tie net within 8% of the limit, so the
+reach stays at 50 um. On this revision's RTL, 4 pins a tie cell left A at
+850,836 um2, over the 850,000 um2 goal, so the flow takes 8 pins, the most
+that a reset tree buffer drives. The 7,123 tied pins then take
+1,227 tie cells of 8,905 um2, 1.05% of the cell area, against 51,696 um2
+before, and the longest tie net is 104 um of routed wire, 52% of the limit.
 
 The router's crosstalk estimate judges the nets ahead of set and reset
 pins and the nets into the SRAMs, with their drivers, wires and
@@ -1004,9 +1026,11 @@ smaller combinational cell only slows its paths, but it is read at every
 corner on the final layout.
 
 On release 1.2's A layout recovery sized down 222 cells and saved about
-610 um2 of cell area. Most cells with slack to spare are at their smallest
-size already, and most of the larger ones drive nets that the transition
-bound holds, so the workload's power did not change measurably.
+610 um2 of cell area, and on this revision's A layout it sizes down 247
+cells and saves about 744 um2. Most cells with slack to spare are at their
+smallest size already, and most of the larger ones drive nets that the
+transition bound holds, so the workload's power did not change measurably
+on release 1.2's layout.
 
 Size
 ====
