@@ -150,3 +150,6 @@ foreach master [lsort [dict keys $ties]] {
 }
 puts [format "TIE %d shared tie cells, %.0f um2, widest cluster %.1f um of half perimeter (fanout %d, reach %.0f um)" \
     $count $tie_area $longest $tie_fanout $tie_reach]
+
+# The new cells take their supplies from the grid's connections.
+global_connect
