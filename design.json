@@ -44,7 +44,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=bad_groups"
     ]
   },
   "spec": "doc/specification.rst",

@@ -579,6 +579,45 @@ def case_rows(phases):
     return case
 
 
+# Bad rows of every length in each of the 13 groups of bad flags, at low, middle and high slots
+# of the group and beside good rows, read while flagged. Slots 2, 5 and 8 then take good rows
+# and are read again, the first and last block of each frame reaching the rewritten slots.
+def case_bad_groups(phases):
+    case = Case("bad_groups", 12, phases)
+    case.fmt_mode(FMT_ALWAYS)
+    case.ras_mode(RAS_RANDOM, 16)
+    case.stage(NARROW)
+    case.commit(1)
+
+    # bad slots by group
+    offsets = [
+        (2, 5, 8, 46), (1, 22, 47), (7, 28, 61), (4, 19, 50), (0, 13, 14, 38), (3, 26, 57), (6, 17, 44),
+        (2, 31, 32), (5, 24, 63), (1, 11, 52), (7, 20, 41), (9, 29, 62), (0, 3, 6),
+    ]
+    bad_slots = [64 * group + offset for group, group_offsets in enumerate(offsets) for offset in group_offsets]
+    lengths = {slot: BAD_ROW_BEATS[index % len(BAD_ROW_BEATS)] + 6 * (index % 2)
+               for index, slot in enumerate(bad_slots)}
+    for index in range(WINDOW_SLOTS + 16):
+        case.row(lengths.get(index, 5), release=False)
+    case.op(OP_RAS_RUN, len(case.rows))
+
+    # every slot up to 769 read once
+    case.passes(range(16))
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+
+    # Blocks 0 and 15 alone move on, so that slots 770 to 775 are read while slots 0 to 15 take
+    # good rows, and the rewritten slots up to 8 are read by block 15 of the third frame.
+    case.passes([0, 15])
+    case.passes([0, 15])
+    if case.model.core.first_row[15] != 744 or any(case.model.core.bad[WINDOW_SLOTS:]):
+        raise ValueError("the last pass no longer reads good rows in slots 2, 5 and 8")
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+    case.end()
+    return case
+
+
 # A small exposure count blanks whole rows (design review R5), and a block requested twice
 # in a row continues from its own counts (design review R9).
 def case_dose(phases):
@@ -969,6 +1008,7 @@ CASES = {
     "latency": case_latency,
     "stalls": case_stalls,
     "rows": case_rows,
+    "bad_groups": case_bad_groups,
     "dose": case_dose,
     "tilt": case_tilt,
     "contexts": case_contexts,
