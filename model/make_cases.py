@@ -65,6 +65,7 @@ ROW_NUMBERS = 4096
 WRAP_FRAME = 417
 WRAP_LAST_FRAME = 516
 BAD_ROW_BEATS = (4, 6, 1, 3, 2, 9)
+BAD_GROUP_BEATS = (4, 12, 1, 6, 3, 9, 2, 7)
 FRAME_WORDS = 16 * PASS_WORDS
 SATURATION_FRAMES = 24
 SATURATION_READS = (1, 21, 22, 23, 24)
@@ -579,9 +580,27 @@ def case_rows(phases):
     return case
 
 
-# Bad rows of every length in each of the 13 groups of bad flags, at low, middle and high slots
-# of the group and beside good rows, read while flagged. Slots 2, 5 and 8 then take good rows
-# and are read again, the first and last block of each frame reaching the rewritten slots.
+def bad_group_fill(case, flip_last):
+    """A whole window of rows, bad where the slot's offset in its group of bad flags has odd parity."""
+    bad_count = 0
+    for slot in range(WINDOW_SLOTS):
+        group, offset = divmod(slot, 64)
+        bad = bin(offset).count("1") % 2 == 1
+        if flip_last and offset == (7 if group == 12 else 63):
+            bad = not bad
+        beats = 5
+        if bad:
+            beats = BAD_GROUP_BEATS[bad_count % len(BAD_GROUP_BEATS)]
+            bad_count += 1
+        case.row(beats, release=False)
+    case.op(OP_RAS_RUN, len(case.rows))
+    case.wait_rows(WINDOW_SLOTS)
+    case.wait_core(200)
+
+
+# Every slot's bad flag differs from the flags of the slots one bit away in its group and from
+# the last slot of the group, which a second fill after a core reset flips. Good rows then
+# rewrite slots 0 to 15 of the first fill, and block 15 reads them again.
 def case_bad_groups(phases):
     case = Case("bad_groups", 12, phases)
     case.fmt_mode(FMT_ALWAYS)
@@ -589,29 +608,27 @@ def case_bad_groups(phases):
     case.stage(NARROW)
     case.commit(1)
 
-    # bad slots by group
-    offsets = [
-        (2, 5, 8, 46), (1, 22, 47), (7, 28, 61), (4, 19, 50), (0, 13, 14, 38), (3, 26, 57), (6, 17, 44),
-        (2, 31, 32), (5, 24, 63), (1, 11, 52), (7, 20, 41), (9, 29, 62), (0, 3, 6),
-    ]
-    bad_slots = [64 * group + offset for group, group_offsets in enumerate(offsets) for offset in group_offsets]
-    lengths = {slot: BAD_ROW_BEATS[index % len(BAD_ROW_BEATS)] + 6 * (index % 2)
-               for index, slot in enumerate(bad_slots)}
-    for index in range(WINDOW_SLOTS + 16):
-        case.row(lengths.get(index, 5), release=False)
-    case.op(OP_RAS_RUN, len(case.rows))
-
-    # every slot up to 769 read once
+    # The passes start only once the window is full, so that each flag has taken every
+    # write of its group when it is read.
+    bad_group_fill(case, False)
     case.passes(range(16))
     case.quiesce()
     case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
 
-    # Blocks 0 and 15 alone move on, so that slots 770 to 775 are read while slots 0 to 15 take
-    # good rows, and the rewritten slots up to 8 are read by block 15 of the third frame.
+    # slots 770 to 775, then the rewritten slots up to 8
     case.passes([0, 15])
     case.passes([0, 15])
     if case.model.core.first_row[15] != 744 or any(case.model.core.bad[WINDOW_SLOTS:]):
-        raise ValueError("the last pass no longer reads good rows in slots 2, 5 and 8")
+        raise ValueError("block 15 no longer reads good rows in the rewritten slots")
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+
+    # second fill
+    case.core_reset(5 * 8474, at_word=case.logical)
+    case.wait_ring(COMMIT_SETTLE)
+    bad_group_fill(case, True)
+    case.passes(range(16))
+    case.passes([0, 15])
     case.quiesce()
     case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
     case.end()
