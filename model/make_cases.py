@@ -65,6 +65,7 @@ ROW_NUMBERS = 4096
 WRAP_FRAME = 417
 WRAP_LAST_FRAME = 516
 BAD_ROW_BEATS = (4, 6, 1, 3, 2, 9)
+BAD_GROUP_BEATS = (4, 12, 1, 6, 3, 9, 2, 7)
 FRAME_WORDS = 16 * PASS_WORDS
 SATURATION_FRAMES = 24
 SATURATION_READS = (1, 21, 22, 23, 24)
@@ -579,6 +580,61 @@ def case_rows(phases):
     return case
 
 
+def bad_group_fill(case, flip_last):
+    """A whole window of rows, bad where the slot's offset in its group of bad flags has odd parity."""
+    bad_count = 0
+    for slot in range(WINDOW_SLOTS):
+        group, offset = divmod(slot, 64)
+        bad = bin(offset).count("1") % 2 == 1
+        if flip_last and offset == (7 if group == 12 else 63):
+            bad = not bad
+        beats = 5
+        if bad:
+            beats = BAD_GROUP_BEATS[bad_count % len(BAD_GROUP_BEATS)]
+            bad_count += 1
+        case.row(beats, release=False)
+    case.op(OP_RAS_RUN, len(case.rows))
+    case.wait_rows(WINDOW_SLOTS)
+    case.wait_core(200)
+
+
+# Every slot's bad flag differs from the flags of the slots one bit away in its group and from
+# the last slot of the group, which a second fill after a core reset flips. Good rows then
+# rewrite slots 0 to 15 of the first fill, and block 15 reads them again.
+def case_bad_groups(phases):
+    case = Case("bad_groups", 12, phases)
+    case.fmt_mode(FMT_ALWAYS)
+    case.ras_mode(RAS_RANDOM, 16)
+    case.stage(NARROW)
+    case.commit(1)
+
+    # The passes start only once the window is full, so that each flag has taken every
+    # write of its group when it is read.
+    bad_group_fill(case, False)
+    case.passes(range(16))
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+
+    # slots 770 to 775, then the rewritten slots up to 8
+    case.passes([0, 15])
+    case.passes([0, 15])
+    if case.model.core.first_row[15] != 744 or any(case.model.core.bad[WINDOW_SLOTS:]):
+        raise ValueError("block 15 no longer reads good rows in the rewritten slots")
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+
+    # second fill
+    case.core_reset(5 * 8474, at_word=case.logical)
+    case.wait_ring(COMMIT_SETTLE)
+    bad_group_fill(case, True)
+    case.passes(range(16))
+    case.passes([0, 15])
+    case.quiesce()
+    case.check_registers([DROPPED_ROWS, BLANKED_WORDS, FRAME_COUNT])
+    case.end()
+    return case
+
+
 # A small exposure count blanks whole rows (design review R5), and a block requested twice
 # in a row continues from its own counts (design review R9).
 def case_dose(phases):
@@ -969,6 +1025,7 @@ CASES = {
     "latency": case_latency,
     "stalls": case_stalls,
     "rows": case_rows,
+    "bad_groups": case_bad_groups,
     "dose": case_dose,
     "tilt": case_tilt,
     "contexts": case_contexts,
