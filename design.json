@@ -36,7 +36,6 @@
       "+test=workload",
       "+test=latency",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=rows",
       "+test=dose",
       "+test=tilt",

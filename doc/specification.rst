@@ -668,9 +668,11 @@ ruled nets takes 2n + 1 tracks where the default rule takes n, and double
 width takes about one track more a net. The clock gates of the bad flags
 and the output FIFO add 25 gate inputs and the upper nets above them, so
 the clock rule covers 262 nets and about 62 mm of wire, against 161 nets
-and 46 mm in release 1.2, and the reset rule covers 154 nets as before.
-The clock rule thus takes about 190 mm of track instead of 62, and the
-reset rule about 57 mm instead of 28. That is under 1% of the tracks of
+and 46 mm in release 1.2. The reset rule covers 154 nets as before, but
+about 44 mm of wire against 28 mm, because the tree buffers now stay where
+the plan put them while the second placement moves their loads. The clock
+rule thus takes about 190 mm of track instead of 62, and the reset rule
+about 89 mm instead of 44. That is under 1% of the tracks of
 Metal2 to Metal5 over the core (about 32,000 mm), but the ruled nets gather
 where the trees cross the bank channels, at the inside corner beside the
 output FIFO and past the column enable bank. There they take up to 20% of

@@ -234,7 +234,11 @@ spare-skips-bad:
 READ_COUNT = $(CHECKS)/read_count
 READ_MONITOR = tests/read_count_monitor.sv
 READ_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-READ_CASES := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Sign-off takes twelve runs of the bench at most, so the second seed of the stalls case runs here
+# on the RTL, beside the design's own runs.
+BENCH_MORE_RUNS = +test=stalls,+seed=2
+READ_CASES := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
+	$(BENCH_MORE_RUNS)
 
 # read_count_run(label, folder, RTL files, monitor or nothing, monitor plusargs): a line a case, each
 # case's verdict in folder/verdicts, and a failure if any case failed. Without a monitor only the

@@ -40,6 +40,11 @@ step xprop make xprop
 step scan_flush make scan-flush SCAN_NETLIST=build/flow/4_global.v
 step spare_skips make spare-skips-bad
 
+# WINDOW READS
+# Every bench run with the read monitor, each issued word's bank reads against the enable rule,
+# and the monitor failing on a window that reads all four banks and the bench on one that skips one.
+step reads make read-count read-count-bad read-skip-bad
+
 # METAL REVISION 1
 # The run that drives BLANKED_WORDS past 65,535: the base RTL wraps, the patched copy saturates,
 # and the base RTL fails the patched expectations.
@@ -49,7 +54,7 @@ step revision1 make bench-base-case bench-revision1 bench-revision1-cross
 # The A layout to its final stage, which ends with the crosstalk estimate, then the rules on its
 # nets against the list that the flow assigned, that comparison failing on a copy with one rule
 # removed, and the estimate stopping the base flow, the B stepping's ECO and the metal ECO on a
-# weakened reset tree.
+# weakened reset tree and on a long shared tie net.
 step route make final THREADS="$CORES"
 step ruled_list make ruled-list ruled-list-bad RULED_LAYOUTS=build/flow/9_final.def
 step crosstalk_bad make crosstalk-bad THREADS="$CORES"
