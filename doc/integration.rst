@@ -87,9 +87,44 @@ The die is an L of 2,370 x 1,880 um with the northeast notch from x =
 holds no cells, wires or grid, and the top may route through it. The block
 uses Metal1 to Metal5 for signals. Its supply pins VDD and VSS are the
 TopMetal1 straps, and TopMetal2 is left to the chip. The block's own static
-drop is measured with the straps fed over the TopMetal1 pins (run clean-2:
-0.065% at 54.2 mW), so the chip's share of the 3% limit is what remains above the
-TopMetal1 pins.
+drop is measured with the straps fed over the TopMetal1 pins (run route-10:
+0.052% at 33.6 mW), so the chip's share of the 3% limit is what remains above
+the TopMetal1 pins.
+
+Power
+=====
+
+Sign-off gives the block's power on the bench's workload case at the
+typical corner (1.20 V, 25 C), with the final netlist, its extracted
+parasitics and the signed-off period of 8.474 ns. The workload streams
+full-rate rows into the window while the formatter takes words every cycle,
+12,288 words in 15,396 core cycles, with the register ring running beside
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (run route-10, A)
+     - mW
+   * - clock tree
+     - 5.77
+   * - registers
+     - 15.23
+   * - combinational logic
+     - 4.58
+   * - memories
+     - 8.05
+   * - leakage
+     - 0.01
+   * - total
+     - 33.63
+
+B, A1 and B1 are within 0.03 mW of A. The window reads a bank only when the
+word takes a mirror from it, 2.25 reads an issued word on the workload, so
+a pattern whose words take both rows and both words of a row reads up to
+three banks a word and spends more in the memories. The chip's figure must
+use its own workloads and corners; nothing here was measured at slow or
+fast, or with the chip's activity.
 
 Pin order on the formatter side
 ===============================

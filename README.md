@@ -7,48 +7,50 @@ column that the tilted array sees, with per-phase dose blanking and per-block
 column enables. It is one flat block in IHP SG13G2 at 118 MHz, with nine
 SRAMs on an L-shaped outline. The specification is in `doc/`.
 
-![Routed layout of the A stepping, run route-9](runs/route-9.png)
+![Routed layout of the A stepping, run route-10](runs/route-10.png)
 
-**Status: release 1.2.** Whole sign-off runs with the kit's extra DRC rules
-on the four configurations (route-9, eco-b-4, metal-a1-2 and metal-b1-2,
-built from commit 435e6e5) ended in SIGNOFF PASS for each: the A stepping
+**Status: release 1.3.** Whole sign-off runs with the kit's extra DRC rules
+on the four configurations (route-10, eco-b-5, metal-a1-3 and metal-b1-3,
+built at commit 9b50993) ended in SIGNOFF PASS for each: the A stepping
 (`exseq_slice`), the B stepping (`exseq_slice_b`, an ECO on the routed A
 database), and metal revision 1 of each, A1 (`exseq_slice_a1`) and B1
 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead of
 wrapping. They recorded the figures in `runs/signoff.csv`, and the
 equivalence jobs and the project's own checks passed on all four layouts.
-Nothing is open in `signoff/pending` or `tb/pending`. One `make release`
-(that is, `make signoff` with the release bars) from a fresh clone of commit
-6bf3a74 with an empty build folder, run clean-4, ended in SIGNOFF PASS for
-each of the four, with the same figures (`runs/clean-4.rst`). Releases 1.0
-(commit 6e346e0) and 1.1 (commit ed17e31) stay buildable from their commits.
+Nothing is open in `signoff/pending` or `tb/pending`. Releases 1.0 (commit
+6e346e0), 1.1 (commit ed17e31) and 1.2 (commit 6bf3a74) stay buildable from
+their commits.
 
-Closed in release 1.2 (run record route-9):
+Closed in release 1.3 (run record route-10, against release 1.2's clean-4):
 
-- Clock nets of the root, trunk, gate, upper and tap levels (161 nets,
-  46 mm) route at twice the minimum spacing, and at twice the width on
-  Metal4 and Metal5; the reset trees' nets above the leaves (154 nets,
-  28 mm) at twice the spacing. The rules go on by name after the last
-  repair of the tree, and the list is the same on A, B, A1 and B1.
-- The `clk_core` trunk is placed before the tree is built, away from the
-  column enable bank's east end, and the tree is built on estimates from
-  the kit's extraction rules: skew at slow 0.159 ns instead of 0.232 ns.
-- The router's crosstalk estimate flags no clock or reset net on any of the
-  four layouts, against one reset net at 0.62 of the supply in release 1.1.
-  The cure is at the cause: reset tree clusters no longer straddle a memory,
-  no tree net is longer than 989 um (1,679 um before), and drivers are sized
-  for their wire. The estimate stops the base flow, the B stepping's ECO
-  and each metal ECO on a flagged clock or reset net.
-- The metal ECO fails if any clock or reset net's wires or any rule
-  changed. `make signoff` runs the X-after-reset check on the revision 1
-  copy too, and `make equiv-a1-bad` shows the A1 equivalence job finding a
-  difference on a bad netlist.
+- Power on the workload at typical is 33.6 mW on A and B, against 54.1 mW
+  and a goal of 46.0 mW. A bank of the window is read only when the word
+  takes a mirror from it, 2.25 reads an issued word instead of 4, with the
+  writer's four-bank pattern and every port's timing unchanged. The 776 bad
+  flags (13 gates of 64 slots) and the 12 FIFO registers (one gate each) sit
+  behind clock gates; the four status counters stay on the free-running
+  clock.
+- Cell area is 844,930 um2 on A and 845,997 um2 on B, against 885,366 um2
+  and a goal of 850,000 um2. Near tied pins share one held tie cell (8 pins
+  within 50 um): 1,227 tie cells instead of 7,123. Combinational cells with
+  slack to spare are sized down after the last repair, within B's
+  transition limit and its ECO's margin.
+- The crosstalk step flags no clock, reset or tie net on the four layouts.
+  Tie nets into reset, set and memory pins are in its reset class, and
+  since the router's estimate passes over tie nets, it also stops on such a
+  net with over 200 um of routed wire. Reset tree buffers are held at their
+  planned places through the second placement.
+- The new `bad_groups` bench case puts bad rows into every group of bad
+  flags, and the read-count check holds every issued word's bank reads to
+  the enable rule.
 
 Open: nothing that sign-off judges. Not checked by this block, and listed
 for the chip in the integration notes: metal density, the SRAMs' insides,
 the IR drop from the chip's real feed points, and a timing analysis with
 crosstalk. The crosstalk estimate's own threshold is not stated, so how far
-each net stands below it is unknown.
+each net stands below it is unknown, and the 200 um limit on tie nets
+stands in for an estimate that passes over them without a measured margin.
+Skew at fast is 14.5% of the insertion delay against a 15% limit.
 
 ## Targets
 
