@@ -384,8 +384,8 @@ run that covers it, or says that none does.
        entry (12 gates); the ruled levels restated in the specification;
        demand judged again at every mouth, the corner and past the column
        enable bank
-     - ``make congestion`` and the ruled count and length against release
-       1.2 in the release 1.3 run record
+     - ``make congestion``; the ruled count and length against release 1.2
+       in run record route-10
    * - P4
      - Recovery after the last repair meets nothing that checks it. The
        flow's timer read 0.72 ns where sign-off read 0.82 ns, so a cell
@@ -397,5 +397,6 @@ run that covers it, or says that none does.
        0.8 ns less the ECO's 20% and 0.12 ns for the estimates) and to
        1.0 ns of setup slack, and the stage stops on a pin left over its
        bound; the 0.85 ns setup floor is judged on extracted parasitics
-     - whole sign-off runs of A and B (transition, setup at slow); the
-       cells that the B ECO adds, resizes and moves against release 1.2
+     - whole sign-off runs route-10 and eco-b-5 (transition, setup at
+       slow); the cells that the B ECO adds, resizes and moves against
+       release 1.2 in run record route-10
