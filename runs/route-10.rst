@@ -239,7 +239,9 @@ Not checked, and weaknesses
   860 to 1,377, though still far under the 8% limit. The reset rule's wire
   rose by 56%.
 - Power recovery saves little: most cells with slack to spare are at their
-  smallest size already.
+  smallest size already. Its own transition check stopped the stage while
+  the step was being developed (16, then 3 pins left over the bound), but
+  no make target repeats that failure.
 - Mutants 5, 10 and 22 (registers that are never reset but are flushed
   before use) and 97 (the status request held one cycle longer, within its
   bound) survive; they change nothing seen at the ports in the bench's
