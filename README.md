@@ -54,44 +54,49 @@ Skew at fast is 14.5% of the insertion delay against a 15% limit.
 
 ## Targets
 
-Figures are those of the whole runs route-9, eco-b-4, metal-a1-2 and
-metal-b1-2 (commit 435e6e5), which run clean-4 (commit 6bf3a74) gave again
-under the release bars; run record route-9 compares them with release 1.1.
+Figures are those of the whole runs route-10, eco-b-5, metal-a1-3 and
+metal-b1-3 (built at commit 9b50993); run record route-10 compares them with
+release 1.2.
 
 | target | specification | A | A1 |
 |---|---|---|---|
-| cells (estimate) | about 30,000 | 29,956 after synthesis | A's cells (30,781 in the reference synthesis of the patched RTL) |
+| cells (estimate) | about 30,000 | 30,150 after synthesis | A's cells (30,153 in the reference synthesis of the patched RTL) |
 | frame time | 3,072 to 3,136 cycles | 3,072 | 3,072 |
 | block request to first word | 9 cycles at most | 8 | 8 |
-| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.538 ns worst setup slack | +1.538 ns |
-| setup at typical and fast | met | +2.999 / +3.352 ns | +2.999 / +3.351 ns |
-| hold at slow / typical / fast, 40 ps uncertainty | met | +0.086 / +0.053 / +0.033 ns | +0.086 / +0.053 / +0.033 ns |
+| core clock at slow, 1.08 V, 125 C | 8.474 ns | +1.137 ns worst setup slack | +1.137 ns |
+| setup at slow after power recovery | at least +0.85 ns | +1.137 ns | +1.137 ns |
+| setup at typical and fast | met | +2.710 / +3.374 ns | +2.710 / +3.374 ns |
+| hold at slow / typical / fast, 40 ps uncertainty | met | +0.202 / +0.146 / +0.051 ns | +0.202 / +0.146 / +0.051 ns |
 | port budgets (raster 4.2, formatter 3.0, ring 22 ns) | met | met | met |
-| maximum transition on core nets | 1.2 ns | 1.014 ns | 1.014 ns |
-| hold buffers | under 8% of cell area | 1.39% (860 cells) | 1.39% |
-| `clk_core` skew, share of insertion delay, at slow | 15% | 0.159 ns, 9.5% | 0.159 ns |
-| `clk_core` mean insertion delay at slow | 2.2 ns | 1.679 ns | 1.679 ns |
-| memory tap lead at slow, share of insertion delay | 15% to 50% | 0.515 to 0.624 ns, 31% to 37% | as A |
-| clock or reset nets flagged by the router's crosstalk estimate | none | none | none |
+| maximum transition on core nets | 1.2 ns | 1.111 ns | 1.111 ns |
+| power on the workload at typical | at most 46.0 mW | 33.63 mW | 33.63 mW |
+| cell area | at most 850,000 um2 | 844,930 um2 | 844,930 um2 |
+| hold buffers | under 8% of cell area | 2.36% (1,377 cells) | 2.36% |
+| `clk_core` skew, share of insertion delay, at slow / typical / fast | 15% | 13.7% / 13.2% / 14.5% (0.229 ns at slow) | as A |
+| `clk_core` mean insertion delay at slow | 2.2 ns | 1.670 ns | 1.670 ns |
+| memory tap lead at slow, share of insertion delay | 15% to 50% | 0.435 to 0.669 ns, 26% to 40% | as A |
+| clock, reset or tie nets flagged by the crosstalk step | none | none | none |
 | starting utilization of the L | 52% | 52.0% at the floorplan | as A |
 | die area (frozen outline's bounding box) | at most 4,455,600 um2 | 4,455,600 um2 | 4,455,600 um2 |
-| static IR drop per rail | 3% | 0.054% at 54.1 mW | 0.054% at 54.1 mW |
+| static IR drop per rail | 3% | 0.052% at 33.6 mW | 0.052% at 33.6 mW |
 | router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
-| RTL line and branch coverage | 90% | 100% and 98.9% | 100% and 98.9% |
+| RTL line and branch coverage | 90% | 100% and 98.0% | 100% and 98.0% |
 | mutants caught, all and control | 85% and 70% | 90% and 95% | 90% and 95% |
 | spare groups, every register within | 100 um | 116 groups, 94.0 um | as A, 13 cells in use |
 | cells added, moved, resized by the metal ECO | none | | 0, 0, 0 |
 
 | target | specification | B | B1 |
 |---|---|---|---|
-| hold with 60 ps uncertainty, fast / slow | met | +0.053 / +0.217 ns | +0.053 / +0.217 ns |
-| maximum transition on core nets | 0.8 ns | 0.715 ns | 0.715 ns |
-| setup at slow | met | +1.540 ns | +1.540 ns |
-| hold buffers | under 8% of cell area | 1.46% (917 cells) | 1.46% |
-| `clk_core` skew and insertion delay at slow | 15% of insertion, 2.2 ns | 0.156 ns, 1.678 ns | 0.156 ns, 1.678 ns |
-| cells moved | at most 3% | 27 of 46,759 (0.058%) | 0 |
+| hold with 60 ps uncertainty, fast / slow | met | +0.035 / +0.290 ns | +0.035 / +0.290 ns |
+| maximum transition on core nets | 0.8 ns | 0.760 ns | 0.760 ns |
+| setup at slow | at least +0.85 ns | +1.139 ns | +1.139 ns |
+| power on the workload at typical | at most 46.0 mW | 33.65 mW | 33.65 mW |
+| cell area | at most 850,000 um2 | 845,997 um2 | 845,997 um2 |
+| hold buffers | under 8% of cell area | 2.40% (1,415 cells) | 2.40% |
+| `clk_core` skew and insertion delay at slow | 15% of insertion, 2.2 ns | 0.226 ns, 1.670 ns | 0.226 ns, 1.670 ns |
+| cells moved | at most 3% | 14 of 41,527 (0.034%) | 0 |
 | cells added, moved, resized by the metal ECO | none | | 0, 0, 0 |
-| clock or reset nets flagged by the router's crosstalk estimate | none | none | none |
+| clock, reset or tie nets flagged by the crosstalk step | none | none | none |
 | equivalence | proved | to the frozen RTL | to the patched RTL |
 
 A1 and B1 keep the base layers, ports, pins, pin order, outline, clock tree
@@ -101,10 +106,12 @@ electrical check reads: the locked limits file already sets the transition
 key, and an included file can't set it again.
 
 The sign-off command's own utilisation figure counts the notch in the core
-area; the L's utilization is the project's floorplan check. Of the four
-branches that the bench leaves uncovered, three are the out-of-range arms of
-the index guards in the raster writer and the output FIFO, which no legal
-input reaches, and one is the reset synchronizers' test-mode bypass.
+area; the L's utilization is the project's floorplan check. The bench
+leaves seven branches uncovered: three out-of-range arms of the index
+guards in the raster writer and the output FIFO, which no legal input
+reaches, the reset synchronizers' test-mode bypass, and the false arm of
+the load condition inside the FIFO entries, the FIFO output register and
+the bad flag groups, whose gates open only when that condition holds.
 
 ## Use
 
@@ -116,6 +123,8 @@ It runs the sign-off front end (lock, design, bench, coverage, mutants), the
 flow through global placement with its checks and the equivalence proof of
 the placed netlist, the X-after-reset and scan flush checks, the spare
 registers' skips each seen to fail on a register that is not a spare, the
+read-count check of every bench run (with the second stalls seed, which
+sign-off's twelve runs leave out) and its two bad copies, the
 bench run that holds the saturation case on the base RTL and on the
 revision 1 copy (and the base RTL failing the revision 1 expectations), the
 A layout to its final stage with the crosstalk estimate, the ruled-list
@@ -128,7 +137,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 own checks on the final layout), `make checks-selftest` (each of those
 checks failing on a bad input), `make ruled-list` and `make congestion`
 (routing rules across the four layouts, global-route demand by region),
-`make crosstalk-bad`, `make eco-b` and `make views-b` (the B stepping),
+`make crosstalk-bad`, `make read-count`, `make gate-share` and `make
+cell-area` (bank reads, gate open shares and cell area by class for the
+run records), `make eco-b` and `make views-b` (the B stepping),
 `make revision1` (the patched copy), `make eco-a1`, `make eco-b1`, `make
 views-a1`, `make views-b1`, `make xprop-rev1` and `make equiv-a1-bad`
 (metal revision 1), and `make signoff`, which rebuilds what changed in all
