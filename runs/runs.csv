@@ -25,3 +25,7 @@ eco-b-4,sign-off (B),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b 
 metal-a1-2,sign-off (A1),1.538,0,0.033,,0,885366,435e6e5,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded
 metal-b1-2,sign-off (B1),1.540,0,0.053,,0,886427,435e6e5,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock or reset wire or rule changed; estimate clear; figures recorded
 clean-4,sign-off of all four configurations from an empty build (release bars),1.538,0,0.033,,0,885366,6bf3a74,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; crosstalk estimate flags no net on the four; ruled list the same 315 nets; own checks and all equivalence jobs pass; 67 min
+route-10,sign-off (A),1.137,0,0.051,,0,844930,9b50993,SIGNOFF PASS with extra DRC rules; 33.63 mW on the workload; 2.25 bank reads a word; 60 clock gates; 1227 shared tie cells; clock_rule 262 nets 62.2 mm; reset_rule 154 nets 44.4 mm; crosstalk step flags no clock reset or tie net; figures recorded
+eco-b-5,sign-off (B),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b with extra DRC rules; 33.65 mW; 111 added; 78 resized; 14 moved (0.034%); estimate clear; figures recorded
+metal-a1-3,sign-off (A1),1.137,0,0.051,,0,844930,9b50993,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
+metal-b1-3,sign-off (B1),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
