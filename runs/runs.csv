@@ -29,3 +29,4 @@ route-10,sign-off (A),1.137,0,0.051,,0,844930,9b50993,SIGNOFF PASS with extra DR
 eco-b-5,sign-off (B),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b with extra DRC rules; 33.65 mW; 111 added; 78 resized; 14 moved (0.034%); estimate clear; figures recorded
 metal-a1-3,sign-off (A1),1.137,0,0.051,,0,844930,9b50993,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
 metal-b1-3,sign-off (B1),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
+clean-5,sign-off of all four configurations from an empty build (release bars),1.137,0,0.051,,0,844930,2098c69,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; crosstalk step stops on no clock reset or tie net on the four; ruled list the same 416 nets; own checks and all equivalence jobs pass; 66 min

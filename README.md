@@ -17,9 +17,12 @@ database), and metal revision 1 of each, A1 (`exseq_slice_a1`) and B1
 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead of
 wrapping. They recorded the figures in `runs/signoff.csv`, and the
 equivalence jobs and the project's own checks passed on all four layouts.
-Nothing is open in `signoff/pending` or `tb/pending`. Releases 1.0 (commit
-6e346e0), 1.1 (commit ed17e31) and 1.2 (commit 6bf3a74) stay buildable from
-their commits.
+Nothing is open in `signoff/pending` or `tb/pending`. One `make release`
+(that is, `make signoff` with the release bars) from a fresh clone of commit
+2098c69 with an empty build folder, run clean-5, ended in SIGNOFF PASS for
+each of the four, with the same figures (`runs/clean-5.rst`). Releases 1.0
+(commit 6e346e0), 1.1 (commit ed17e31) and 1.2 (commit 6bf3a74) stay
+buildable from their commits.
 
 Closed in release 1.3 (run record route-10, against release 1.2's clean-4):
 
@@ -55,7 +58,8 @@ Skew at fast is 14.5% of the insertion delay against a 15% limit.
 ## Targets
 
 Figures are those of the whole runs route-10, eco-b-5, metal-a1-3 and
-metal-b1-3 (built at commit 9b50993); run record route-10 compares them with
+metal-b1-3 (built at commit 9b50993), which run clean-5 (commit 2098c69)
+gave again under the release bars; run record route-10 compares them with
 release 1.2.
 
 | target | specification | A | A1 |
