@@ -44,8 +44,11 @@ Closed in release 1.3 (run record route-10, against release 1.2's clean-4):
   net with over 200 um of routed wire. Reset tree buffers are held at their
   planned places through the second placement.
 - The new `bad_groups` bench case puts bad rows into every group of bad
-  flags, and the read-count check holds every issued word's bank reads to
-  the enable rule.
+  flags, where the locked cases left mutants of the per-group flag logic
+  alive. Sign-off takes twelve bench runs at most, so it took the place of
+  the stalls case's second seed, which now runs in the read-count check on
+  the RTL and in CI. The read-count check holds every issued word's bank
+  reads to the enable rule.
 
 Open: nothing that sign-off judges. Not checked by this block, and listed
 for the chip in the integration notes: metal density, the SRAMs' insides,
@@ -53,7 +56,11 @@ the IR drop from the chip's real feed points, and a timing analysis with
 crosstalk. The crosstalk estimate's own threshold is not stated, so how far
 each net stands below it is unknown, and the 200 um limit on tie nets
 stands in for an estimate that passes over them without a measured margin.
-Skew at fast is 14.5% of the insertion delay against a 15% limit.
+Skew at fast is 14.5% of the insertion delay against a 15% limit. Mutants
+5, 10 and 22 (registers never reset but flushed before use) and 97 (the
+status request held one cycle longer, within its bound) survive the bench;
+mutants that only add bank reads are set aside by sign-off as reads that
+no output uses, and the read-count check is their test.
 
 ## Targets
 
