@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.474, "target_ns": 8.474},
+    {"port": "clk_core", "period_ns": 7.143, "target_ns": 7.143},
     {"port": "clk_ring", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

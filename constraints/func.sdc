@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 8.474 [get_ports clk_core]
+# Both functional modes read these constraints and differ only in the clk_core period: 7.143 ns for
+# the 140 MHz grade and 8.474 ns for the 118 MHz grade. Sign-off sets CORE_PERIOD_NS for each mode;
+# synthesis and the layout flow read no such variable and close to the faster grade.
+set core_period 7.143
+if {[info exists ::env(CORE_PERIOD_NS)]} { set core_period $::env(CORE_PERIOD_NS) }
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -setup 1.0 [get_clocks clk_ring]
@@ -61,7 +66,7 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # RESETS
 # Both resets assert asynchronously and are released through a synchronizer, so only a bound applies.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold has no meaning on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
@@ -72,13 +77,13 @@ set core_held [get_cells {*.u_config_sync.staging_*}]
 set ring_held [get_cells {*.u_config_sync.status_staging*}]
 
 # Handshake bits from the ring enter two-flop synchronizers in the core, so only the wire needs a bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_first
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_first
 # Handshake bits from the core enter two-flop synchronizers in the ring, so only the wire needs a bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_first
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_first
 # The ring holds the payload steady while the synchronized request loads the core's staging copy.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_held
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_held
 # The core holds the status steady while the synchronized request loads the ring's staging copy.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_held
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_held
 # The clocks have no phase relation, so hold does not apply at these registers.
 set_false_path -hold -from [get_clocks clk_ring] -to [concat $core_first $core_held]
 # The clocks have no phase relation, so hold does not apply at these registers.

@@ -47,7 +47,7 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # RESETS
 # The tester holds both resets inactive, and through the bypass they reach every flop, so only a bound applies.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold has no meaning on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
@@ -58,13 +58,13 @@ set core_held [get_cells {*.u_config_sync.staging_*}]
 set ring_held [get_cells {*.u_config_sync.status_staging*}]
 
 # Handshake bits from the ring enter two-flop synchronizers in the core, so only the wire needs a bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_first
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_first
 # Handshake bits from the core enter two-flop synchronizers in the ring, so only the wire needs a bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_first
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_first
 # The ring holds the payload steady while the synchronized request loads the core's staging copy.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_held
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_held
 # The core holds the status steady while the synchronized request loads the ring's staging copy.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_held
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_held
 # The clocks have no phase relation, so hold does not apply at these registers.
 set_false_path -hold -from [get_clocks clk_ring] -to [concat $core_first $core_held]
 # The clocks have no phase relation, so hold does not apply at these registers.

@@ -146,12 +146,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # LIMITS
 # The specification's limits, as shares of the clk_core insertion delay so that they hold at every
-# corner (at slow, with 1.9 ns of insertion: skew 0.29 ns, lead 0.29 to 0.95 ns).
+# corner (at slow, with 1.7 ns of insertion: skew 0.26 ns, lead 0.26 to 0.85 ns). The insertion delay
+# is at most a quarter of the faster grade's period, 7.143 ns.
 if {[info exists core_mean]} {
     if {$core_skew > 0.15 * $core_mean} {
         lappend misses [format "clk_core skew %.3f ns over 15%% of the insertion delay %.3f ns" $core_skew $core_mean]
     }
-    if {$core_mean > 2.2} { lappend misses [format "clk_core insertion delay %.3f ns over 2.2 ns" $core_mean] }
+    if {$core_mean > 1.79} { lappend misses [format "clk_core insertion delay %.3f ns over 1.79 ns" $core_mean] }
 }
 
 set report [open $::env(REPORT) w]

@@ -11,9 +11,15 @@ top_supply_layer = "TopMetal1"     # grid on Metal5 and TopMetal1, TopMetal2 lef
 
 [timing]
 max_slew_ns = 1.2                  # maximum transition on core nets
-max_delay_ns = 8.0                 # longest bound on a crossing or an asynchronous input
+max_delay_ns = 7.0                 # longest bound on a crossing or an asynchronous input, under the 140 MHz period
 
 # CLOCKS
+[[timing.clock]]
+name = "clk_core"
+modes = ["func_140"]
+period_ns = 7.143                  # 140 MHz grade at slow, 1.08 V, 125 C
+uncertainty_ns = [0.04, 0.25]
+
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
@@ -22,7 +28,7 @@ uncertainty_ns = [0.04, 0.25]
 
 [[timing.clock]]
 name = "clk_ring"
-modes = ["func"]
+modes = ["func", "func_140"]
 period_ns = 50.0                   # register ring, 20 MHz, asynchronous to the core
 uncertainty_ns = [0.04, 1.0]
 
@@ -35,21 +41,21 @@ uncertainty_ns = [0.04, 0.25]
 # PORTS
 [[timing.port]]
 name = "ras_*"                     # rasterizer, across a channel
-modes = ["func"]
+modes = ["func", "func_140"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 load_ff = 20
 
 [[timing.port]]
 name = "fmt_*"                     # DMD formatter, abutted
-modes = ["func"]
+modes = ["func", "func_140"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 load_ff = 10
 
 [[timing.port]]
 name = "ring_*"                    # register ring, next slice
-modes = ["func"]
+modes = ["func", "func_140"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
 load_ff = 20
@@ -82,7 +88,7 @@ figure = "die_area_um2"            # frozen L outline's bounding box, 2,370 x 1,
 max = 4455600
 
 [[goal]]
-figure = "power_mw"                # workload at typical: at most 85% of release 1.2's 54.1 mW
+figure = "power_mw"                # workload at typical, at the signed-off period
 max = 46.0
 
 [[goal]]

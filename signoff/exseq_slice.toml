@@ -9,8 +9,14 @@ gds = "build/flow/9_final.gds"
 
 # MODES
 [[mode]]
+name = "func_140"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.143" }   # 140 MHz grade, the one the layout closes to
+
+[[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }   # 118 MHz grade
 
 [[mode]]
 name = "shift"
@@ -34,7 +40,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func_140", "func"]
 reason = "both resets assert asynchronously and are released through a synchronizer in each domain"
 
 [[crossing]]

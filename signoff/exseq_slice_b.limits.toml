@@ -7,13 +7,19 @@ kit = "ihp-sg13g2"
 # CLOCKS
 [[timing.clock]]
 name = "clk_core"
+modes = ["func_140"]
+period_ns = 7.143                  # 140 MHz grade at slow, 1.08 V, 125 C
+uncertainty_ns = [0.06, 0.25]      # hold margin of the extended-temperature qualification
+
+[[timing.clock]]
+name = "clk_core"
 modes = ["func"]
 period_ns = 8.474                  # 118 MHz at slow, 1.08 V, 125 C
 uncertainty_ns = [0.06, 0.25]      # hold margin of the extended-temperature qualification
 
 [[timing.clock]]
 name = "clk_ring"
-modes = ["func"]
+modes = ["func", "func_140"]
 period_ns = 50.0                   # register ring, 20 MHz, asynchronous to the core
 uncertainty_ns = [0.06, 1.0]
 

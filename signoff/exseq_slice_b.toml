@@ -12,8 +12,14 @@ gds = "$build/9_final.gds"
 
 # MODES
 [[mode]]
+name = "func_140"
+sdc = ["constraints/b/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.143" }   # 140 MHz grade, the one the layout closes to
+
+[[mode]]
 name = "func"
 sdc = ["constraints/b/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }   # 118 MHz grade
 
 [[mode]]
 name = "shift"
@@ -37,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func_140", "func"]
 reason = "both resets assert asynchronously and are released through a synchronizer in each domain"
 
 [[crossing]]
@@ -71,6 +77,10 @@ layers = ["TopMetal1", "TopVia1"]
 figure = "moved_share"             # standard cells moved by the ECO, of all placed
 value = "cells_moved / placed_cells"
 max = 0.03
+
+[[goal]]
+figure = "setup_slack_func_140_slow_1p08V_125C_ns"
+min = 0.0
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"

@@ -12,8 +12,14 @@ gds = "$build/9_final.gds"
 
 # MODES
 [[mode]]
+name = "func_140"
+sdc = ["constraints/b/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.143" }   # 140 MHz grade, the one the layout closes to
+
+[[mode]]
 name = "func"
 sdc = ["constraints/b/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }   # 118 MHz grade
 
 [[mode]]
 name = "shift"
@@ -37,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func_140", "func"]
 reason = "both resets assert asynchronously and are released through a synchronizer in each domain"
 
 [[crossing]]
@@ -78,6 +84,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "setup_slack_func_140_slow_1p08V_125C_ns"
+min = 0.0
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
