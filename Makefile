@@ -102,12 +102,13 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 
 $(STAMPS)/final: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl \
-		flow/net_classes.tcl tools/crosstalk.tcl $(FUNC_SDC))
+		flow/net_classes.tcl flow/recovery_check.tcl tools/crosstalk.tcl $(FUNC_SDC))
 
 # The crosstalk estimate stops the flow on a flagged clock or reset net.
 $(BUILD)/9_final.odb: $(STAMPS)/final
 	$(LAYOUT_ENV) $(call layout,flow/final.tcl,$(BUILD)/9_final.log)
 	$(LAYOUT_ENV) STAGE=final $(call layout,flow/crosstalk.tcl,$(BUILD)/9_final.crosstalk.log)
+	$(LAYOUT_ENV) $(call layout,flow/recovery_check.tcl,$(BUILD)/9_final.recovery.log)
 
 # GDS AND HAND-OFF VIEWS
 PYTHON_EXE ?= python3

@@ -63,11 +63,15 @@ detailed_placement
 # TREES
 # The Liberty fanout limit of 8 holds on the tree too. The bound on skew keeps the builder from
 # spending skew on data paths, which would move the port registers away from the mean. The builder
-# assigns no routing rule, since the rules go on by name after the last repair below.
+# assigns no routing rule, since the rules go on by name after the last repair below. The cells are
+# named: left to choose at 7.143 ns, the builder kept to buffers alone, whose levels below the clock
+# gates are slower than inverter pairs, and the insertion delay rose by 0.12 ns at slow to 1.87 ns,
+# over a quarter of the period.
 source [file dirname [info script]]/../tools/estimates.tcl
 use_extraction_estimates
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.08 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.08 -apply_ndr none \
+    -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2}
 
 # A clock with a handful of sinks can be left without a buffer, which sign-off counts as no tree.
 foreach clock {clk_core clk_ring} {
@@ -94,17 +98,21 @@ proc rise_arrival {pin} {
 
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
-# Ungated nets of the clk_core tree with the polarity of the clock and room for one more load
+# Ungated nets of the clk_core tree with the polarity of the clock, room for one more load and fewer
+# than three memory taps. The trunk's nets and the taps' own nets are left out: five taps on the trunk's
+# last net slowed its buffer by 0.12 ns, which the whole tree's insertion delay took on.
 proc tree_nets {block} {
     set found {}
     set queue [list [[$block findBTerm clk_core] getNet] 0]
     while {[llength $queue]} {
         set queue [lassign $queue net inverted]
         set loads 0
+        set taps 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             incr loads
             set inst [$iterm getInst]
+            if {[string match *_u_macro_clock* [$inst getName]]} { incr taps }
             set master [[$inst getMaster] getName]
             if {[regexp {^sg13g2_(buf|inv)_} $master]} {
                 set output [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
@@ -113,17 +121,33 @@ proc tree_nets {block} {
                 }
             }
         }
-        if {!$inverted && $loads < 8} { lappend found $net }
+        if {!$inverted && $loads < 8 && $taps < 3 && ![$net isDoNotTouch] && ![string match clk_core_trunk_* [$net getName]]
+                && ![string match *_u_macro_clock* [$net getName]]} {
+            lappend found $net
+        }
     }
     return $found
 }
 
 # MEMORY CLOCK TAPS
-# The aim is a little over 0.5 ns, which keeps hold repair at the memories small.
+# The window banks' read (clock to DOUT 6.42 to 6.73 ns at slow) needs about 0.3 ns of lead at
+# 7.143 ns with margin, so their taps aim at 0.7 ns, near the top of the 15% to 50% range of the
+# insertion delay. The lead comes from tapping the memory earlier, never from delaying the registers.
+# The column enable bank's read (5.15 to 5.30 ns) keeps its aim of 0.55 ns, which also keeps hold
+# repair at its inputs small. A tap sits beside the driver of the net it taps and drives the long
+# wire to its memory itself: placed at the memories, five taps on one upper net slowed half the tree
+# by 0.1 ns after routing.
+proc make_tap {clock_pin net name location size} {
+    $clock_pin connect $net
+    set tap [insert_buffer -buffer_cell sg13g2_buf_$size -load_pins [list [get_pins [pin_name $clock_pin]]] \
+        -location $location -buffer_name $name -net_name $name]
+    return [sta::sta_to_db_inst $tap]
+}
+
 estimate_parasitics -placement
-set lead 0.55
 set tap_delay 0.12
 dict for {memory old_net} $memory_taps {
+    set lead [expr {[string match "u_window.*" [$memory getName]] ? 0.70 : 0.55}]
     set clock_pin [$memory findITerm A_CLK]
     set pin_box [$clock_pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -146,8 +170,8 @@ dict for {memory old_net} $memory_taps {
     set bank [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set target [expr {$bank - $lead}]
 
-    # Tree nets ranked by how near their driver output, plus a tap buffer, comes to the target; far
-    # nets pay for their wire at 0.2 ps/um. The best few are tried with the buffer in place.
+    # Tree nets ranked by how near their driver output, plus a tap cell, comes to the target; far
+    # nets pay for their wire at 0.2 ps/um. The best few are tried with the tap in place.
     set ranked {}
     foreach net [tree_nets $block] {
         set driver ""
@@ -157,39 +181,39 @@ dict for {memory old_net} $memory_taps {
         if {$at eq ""} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        lappend ranked [list [expr {abs($at + $tap_delay + 0.0002 * $distance - $target) + 0.0002 * $distance}] $net]
+        lappend ranked [list [expr {abs($at + $tap_delay + 0.0002 * $distance - $target) + 0.0002 * $distance}] $net \
+            [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $distance]
     }
     if {![llength $ranked]} { error "no tree net to tap for [$memory getName]" }
     set name "[string map {. _ [ _ ] _ \\ {}} [$memory getName]]_clock"
-    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
     set best ""
     set best_error 1e9
-    foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
-        set net [lindex $item 1]
-        $clock_pin connect $net
-        set tap [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [pin_name $clock_pin]]] \
-            -location $location -buffer_name $name -net_name $name]
-        estimate_parasitics -placement
-        set error [expr {abs($bank - [rise_arrival [pin_name $clock_pin]] - $lead)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 2] {
+        lassign $item - net location distance
+        foreach size {8 16} {
+            set tap [make_tap $clock_pin $net $name $location $size]
+            estimate_parasitics -placement
+            set error [expr {abs($bank - [rise_arrival [pin_name $clock_pin]] - $lead)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best [list $net $location $size $distance]
+            }
+            set tap_net [$clock_pin getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy $tap
+            odb::dbNet_destroy $tap_net
         }
-        set tap_net [$clock_pin getNet]
-        $clock_pin disconnect
-        odb::dbInst_destroy [$block findInst [get_full_name $tap]]
-        odb::dbNet_destroy $tap_net
     }
 
-    $clock_pin connect $best
-    set tap [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [pin_name $clock_pin]]] \
-        -location $location -buffer_name $name -net_name $name]
-    set_dont_touch $tap
+    lassign $best net location size distance
+    set tap [make_tap $clock_pin $net $name $location $size]
+    $tap setDoNotTouch 1
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
     estimate_parasitics -placement
     set memory_at [rise_arrival [pin_name $clock_pin]]
-    puts [format "TAP %s on %s: bank registers %.3f ns (%d), memory %.3f ns, lead %.3f ns" [$memory getName] \
-        [$best getName] $bank [dict size $arrivals] $memory_at [expr {$bank - $memory_at}]]
+    puts [format "TAP %s on %s by %s over %.0f um: bank registers %.3f ns (%d), memory %.3f ns, lead %.3f ns" \
+        [$memory getName] [$net getName] [[$tap getMaster] getName] $distance $bank [dict size $arrivals] $memory_at \
+        [expr {$bank - $memory_at}]]
 }
 detailed_placement
 

@@ -4,12 +4,13 @@
 # taken back whole.
 source [file dirname [info script]]/net_classes.tcl
 
-# Recovery times on placement estimates. The global-route estimates of this session gave some long
-# nets half their extracted capacitance, and transitions read a median 0.12 ns below extraction.
-# Placement estimates read 0.03 ns below (0.12 ns at the 90th percentile) and slack about 1.1 ns
-# below on the worst core paths.
+# Recovery times on placement estimates in the faster grade. The global-route estimates of this
+# session gave some long nets half their extracted capacitance, and transitions read a median 0.12 ns
+# below extraction. Placement estimates read 0.03 ns below (0.12 ns at the 90th percentile) and
+# slack lower than extraction on the worst core paths, so a cell keeps 0.36 ns of slack (5% of
+# 7.143 ns) here and at least that on extraction, which the final stage checks.
 estimate_parasitics -placement
-set recovery_slack 1.0
+set recovery_slack 0.36
 
 # Transition bound
 # The B stepping's 0.8 ns less its ECO's 20% margin, less 0.12 ns for the estimates, so that the ECO
@@ -115,7 +116,7 @@ proc changed_upstream {pin levels} {
 # estimated again.
 set changed {}
 set settled {}
-foreach threshold [list 3.0 2.0 1.5 1.2 1.0] {
+foreach threshold [list 3.0 2.0 1.5 1.0 0.6] {
     set stepped 0
     foreach cell $candidates {
         set inst [sta::sta_to_db_inst $cell]
@@ -170,4 +171,7 @@ dict for {name entry} $changed {
 }
 puts [format "REPORT recovery: %d cells sized down, %.0f um2 saved, worst setup slack %s ns" $resized $area_saved \
     [sta::format_time [sta::worst_slack_cmd max] 3]]
+set recovered [open $results/7_groute.recovered w]
+puts $recovered [join [lsort [dict keys $changed]] \n]
+close $recovered
 estimate_parasitics -global_routing

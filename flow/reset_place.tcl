@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {!$firm} { error "no reset tree buffer was held through the second placement" }
+foreach inst $reset_drivers { $inst setPlacementStatus PLACED }
 set longest 0.0
 foreach inst [$block getInsts] {
     if {![regexp {_reset_buffer_(L\d+_\d+|root)$} [$inst getName]]} continue

@@ -314,3 +314,18 @@ foreach inst $placed {
 # buffer along its nets wherever the wire length stays the same.
 foreach inst $placed { $inst setPlacementStatus FIRM }
 dict for {reset net} $distribution { $net setDoNotTouch 1 }
+
+# So do the gates that drive the distribution nets, beside which the roots were put. Left free at
+# 7.143 ns, the core reset's bypass mux slid 290 um from its root, and that mux2_2 net was flagged
+# at 0.66 of the supply.
+set reset_drivers {}
+dict for {reset net} $distribution {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver getPlacementStatus] eq "PLACED"} {
+            $driver setPlacementStatus FIRM
+            lappend reset_drivers $driver
+        }
+    }
+}

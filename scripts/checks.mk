@@ -30,10 +30,11 @@ CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
 	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
-	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before
+	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before \
+	recovery-check-bad timing-by-kind
 checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
-	spare-skips-bad reset-report-bad read-count-bad read-skip-bad
+	spare-skips-bad reset-report-bad read-count-bad read-skip-bad recovery-check-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
 sim_verdict = \
@@ -411,3 +412,32 @@ gate-share:
 	fi; \
 	sed -n 's/^GATE exseq_slice_tb\.dut\.\(.*\)\.probe cycles \([0-9]*\) open \([0-9]*\) share \(.*\)$$/\1 \2 \3 \4/p' \
 		$(CHECKS)/gate_share/sim.log | sort | tee $(CHECKS)/gate_share/table.txt
+
+# POWER RECOVERY ON EXTRACTION
+# The final stage's check on the built layout, asked to keep more slack than any path has.
+recovery-check-bad:
+	@test -f $(CHECK_FLOW)/9_final.odb || { echo "recovery-check-bad: FAIL, no final layout $(CHECK_FLOW)/9_final.odb"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@if RESULTS=$(CHECK_FLOW) SDC=constraints/func.sdc RECOVERY_KEPT_NS=100 \
+			$(call layout,flow/recovery_check.tcl,$(CHECKS)/recovery_check_bad.log); then \
+		echo "recovery-check-bad: FAIL, the check passed cells with under 100 ns of slack"; exit 1; \
+	elif grep -q 'recovery-check: .* keeps' $(CHECKS)/recovery_check_bad.log; then \
+		echo "recovery-check-bad: PASS, $$(grep -m1 -o 'recovery-check: .*' $(CHECKS)/recovery_check_bad.log)"; \
+	else \
+		echo "recovery-check-bad: FAIL, the check stopped for another reason (log $(CHECKS)/recovery_check_bad.log)"; exit 1; \
+	fi
+
+# TIMING BY KIND
+# Setup, recovery and gating endpoints of a final layout at slow, grouped by kind, with each kind's
+# worst path split into its parts. A report for the run records, not a check with a limit.
+KIND_DEF ?= $(CHECK_FLOW)/9_final.def
+KIND_SPEF ?= $(CHECK_FLOW)/9_final_slow.spef
+KIND_PERIOD ?= 7.143
+timing-by-kind:
+	@rm -rf $(CHECKS)/kinds && mkdir -p $(CHECKS)/kinds
+	@DEF=$(KIND_DEF) SPEF=$(KIND_SPEF) SDC=constraints/func.sdc CORE_PERIOD_NS=$(KIND_PERIOD) LIMIT_NS=8 \
+		REPORT=$(CHECKS)/kinds/slow.rpt PATHS=$(CHECKS)/kinds/paths.rpt \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/timing_by_kind.tcl > $(CHECKS)/kinds/slow.log 2>&1 || \
+		{ grep -m1 'timing-by-kind: FAIL' $(CHECKS)/kinds/slow.log || \
+			echo "timing-by-kind: FAIL, openroad stopped (log $(CHECKS)/kinds/slow.log)"; exit 1; }
+	@cat $(CHECKS)/kinds/slow.rpt

@@ -51,11 +51,12 @@ step reads make read-count read-count-bad read-skip-bad
 step revision1 make bench-base-case bench-revision1 bench-revision1-cross
 
 # ROUTING RULES AND CROSSTALK
-# The A layout to its final stage, which ends with the crosstalk estimate, then the rules on its
+# The A layout to its final stage, which ends with the crosstalk estimate and the check on the cells
+# that power recovery sized down (seen to fail when asked to keep 100 ns of slack), then the rules on its
 # nets against the list that the flow assigned, that comparison failing on a copy with one rule
 # removed, and the estimate stopping the base flow, the B stepping's ECO and the metal ECO on a
 # weakened reset tree and on a long shared tie net.
-step route make final THREADS="$CORES"
+step route make final recovery-check-bad THREADS="$CORES"
 step ruled_list make ruled-list ruled-list-bad RULED_LAYOUTS=build/flow/9_final.def
 step crosstalk_bad make crosstalk-bad THREADS="$CORES"
 
