@@ -138,6 +138,7 @@ proc join_input {inst pin net} {
     $old setDoNotTouch 1
     dict set ::touched [$old getName] $old
     dict set ::touched [$net getName] $net
+    dict set ::grown [$net getName] 1
 }
 proc new_output {inst pin name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -146,6 +147,7 @@ proc new_output {inst pin name} {
     return $net
 }
 set touched {}
+set grown {}
 proc bit {index} { return [[[dict get $::counter $index] findITerm Q] getNet] }
 
 # SATURATION
@@ -209,14 +211,21 @@ puts "ECO [llength $used] spare cells used: [join [lmap inst $used { $inst getNa
 
 # ROUTING
 # Only the touched nets lose their wires, and the router joins their new pins on Metal2 to Metal5.
+# A net that only gained a spare's input keeps its wire: routed anew, a counter bit's net took the
+# place of a via of a held clock leaf net beside its register.
+dict unset grown [$increment_net getName]
 global_route -start_incremental
 dict for {name net} $touched {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL" && ![dict exists $grown $name]} { odb::dbWire_destroy $wire }
 }
 puts "ECO [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $results/9_final_drc.rpt -verbose 1
+# The clock, reset and tie nets are held, so that the router moves the touched nets' other
+# neighbours. Without that, a via of a clock leaf net beside the patch was moved by 0.42 um.
+set held [lsort -unique [concat [dict keys [clock_tree_nets]] [dict keys [reset_nets]] [dict keys [tie_nets]]]]
+foreach name $held { [$block findNet $name] setDoNotTouch 1 }
+detailed_route -output_drc $results/9_final_drc.rpt -verbose 1 -first_nets $held
 puts "REPORT antenna nets [check_antennas]"
 
 # CHANGES AGAINST THE START
