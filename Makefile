@@ -137,7 +137,7 @@ $(HANDOFF)/exseq_slice.gds: $(STAMPS)/handoff
 	for corner in slow typ fast; do \
 		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
 	done
-	for mode in func shift; do \
+	for mode in func_140 func shift; do \
 		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=slow MODE=$$mode $(call layout,flow/views.tcl,$(HANDOFF)/$$mode.log) || exit 1; \
 	done
 	python3 flow/spare_list.py $(BUILD)/9_final.def > $(HANDOFF)/exseq_slice_spares.csv

@@ -76,7 +76,7 @@ $(ECO_HANDOFF)/exseq_slice.gds: $(ECO_STAMPS)/handoff
 	for corner in slow typ fast; do \
 		RESULTS=$(ECO_B) HANDOFF=$(ECO_HANDOFF) CORNER=$$corner $(call layout,flow/views.tcl,$(ECO_HANDOFF)/$$corner.log) || exit 1; \
 	done
-	for mode in func shift; do \
+	for mode in func_140 func shift; do \
 		RESULTS=$(ECO_B) HANDOFF=$(ECO_HANDOFF) MODE=$$mode $(call layout,eco/b_constraints.tcl,$(ECO_HANDOFF)/$$mode.log) || exit 1; \
 	done
 	python3 flow/spare_list.py $(ECO_B)/9_final.def > $(ECO_HANDOFF)/exseq_slice_spares.csv

@@ -76,7 +76,7 @@ build/eco_$(1)/handoff/exseq_slice.gds: build/eco_$(1)/stamps/handoff
 		RESULTS=build/eco_$(1) HANDOFF=build/eco_$(1)/handoff CORNER=$$$$corner \
 			$$(call layout,flow/views.tcl,build/eco_$(1)/handoff/$$$$corner.log) || exit 1; \
 	done
-	for mode in func shift; do \
+	for mode in func_140 func shift; do \
 		RESULTS=build/eco_$(1) HANDOFF=build/eco_$(1)/handoff CORNER=slow MODE=$$$$mode \
 			$$(call layout,$(5),build/eco_$(1)/handoff/$$$$mode.log) || exit 1; \
 	done

@@ -17,9 +17,16 @@ read_spef [expr {$corner eq "typ" ? "$results/9_final.spef" : "$results/9_final_
 
 # CONSTRAINTS OF A MODE
 # Written with the port budgets resolved against this tree, so that the chip needs no helper script.
+# Both functional modes read func.sdc, each with its own clk_core period.
 proc write_constraints {mode} {
     global handoff
-    read_sdc constraints/$mode.sdc
+    set periods {func_140 7.143 func 8.474}
+    if {[dict exists $periods $mode]} {
+        set ::env(CORE_PERIOD_NS) [dict get $periods $mode]
+        read_sdc constraints/func.sdc
+    } else {
+        read_sdc constraints/$mode.sdc
+    }
     write_sdc $handoff/exseq_slice_$mode.sdc
 }
 
