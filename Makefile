@@ -188,6 +188,15 @@ placed-checks: $(BUILD)/4_global.odb
 
 ci-flow: placed-checks
 
+# POWER AT 118 MHZ
+# The project's own figure for the base grade: sign-off's power step on the A layout, with the
+# workload run at func's 8.474 ns. Only the faster grade's power is signed off.
+.PHONY: power-118
+power-118: views
+	signoff run signoff/exseq_slice_118.toml --only power -j $(THREADS) --out build/power_118
+	@python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+		print("power-118: %.2f mW over %.0f ns of workload" % (f["power_mw"], f["workload_ns"]))' build/power_118/report.json
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci placed-checks
 ci:
@@ -212,5 +221,6 @@ signoff: signoff-a
 
 signoff-a: views equiv
 	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-118
 	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
 	$(MAKE) --no-print-directory checks
