@@ -14,9 +14,12 @@ reviewed before work on it and gave M1 to M4, and a review of release 1.0
 gave F4 and F5. The plan for release 1.2 (clock and reset nets on routing
 rules) was read against the requirements and gave N1 to N4, and the plan
 for release 1.3 (power and area recovery) was read against the
-requirements and the landed project and gave P1 to P4. The specification
-carries every fix, and each row names the bench run or flow
-run that covers it, or says that none does.
+requirements and the landed project and gave P1 to P4. The plan for
+release 1.4 (the 140 MHz grade) was read the same way and gave three
+faults, listed in a table of their own at the end as S1 to S3 of that
+review (not the S1 to S4 above). The specification carries every fix, and
+each row names the bench run or flow run that covers it, or says that none
+does.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +403,55 @@ run that covers it, or says that none does.
      - whole sign-off runs route-10 and eco-b-5 (transition, setup at
        slow); the cells that the B ECO adds, resizes and moves against
        release 1.2 in run record route-10
+
+Release 1.4 plan
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan's budget started from release 1.2's worst path (+1.538 ns
+       at 8.474 ns, so +0.21 ns at 7.143 ns) and put release 1.3's loss of
+       0.40 ns down to power recovery. Release 1.3's worst path is
+       +1.137 ns, so -0.194 ns at 7.143 ns, no record named it, and
+       recovery had touched only 247 cells, while the lowest tap lead fell
+       from 0.515 to 0.435 ns and skew at slow rose from 0.159 to 0.229 ns.
+     - high
+     - the released A and B layouts timed at 7.143 ns before any budget,
+       the failing endpoints grouped by kind and each kind's worst path
+       split into its parts (``make timing-by-kind``). The path is
+       ``fmt_ready`` to the FIFO output register, whose pop logic grew by
+       0.57 ns in release 1.3. Taps lead by tapping the memories earlier,
+       never by delaying the register branches.
+     - the before table of run record route-11 (A and B of clean-5 at
+       7.143 ns); whole sign-off runs of A and B in ``func_140``
+   * - S2
+     - The plan took 5,070 um2 of cell-area headroom from A, but B stood at
+       845,997 um2 with 4,003 um2 to spare and its ECO had added 1,067 um2;
+       undoing recovery could cost up to 744 um2, and hold repair at
+       0.05 ns had missed hold on extraction by 0.04 ns.
+     - medium
+     - area budgeted against B, with A under about 848,900 um2 and B's
+       growth measured again; hold repair kept at 0.1 ns on global routes;
+       no spare change was needed
+     - goal ``cell_area_um2`` on A, B, A1 and B1; cell area by class and
+       the B ECO's cells in run record route-11
+   * - S3
+     - The plan allowed an RTL change that keeps request latency within 9
+       cycles, but the locked bench fails any request without a word 8
+       edges after acceptance and holds every port cycle for cycle, so
+       splitting the transport and bank select stage would fail it.
+     - medium
+     - an RTL change may only move logic between existing stages, with the
+       stage table and the 8-edge latency kept; the one-cycle loop closes
+       by placement, sizing and the clock. No RTL change was needed.
+     - the locked bench on the RTL and the netlists; goal
+       ``bench_max_request_latency``
+

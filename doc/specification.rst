@@ -142,7 +142,8 @@ that has waited eight cycles takes a *write slot*: the generator issues no
 word in the next cycle, so every bank is free. SCROLL is at most 8, so with
 at most eight new rows of five beats a frame, a frame takes at most 3,072 + 40 cycles, inside the
 3,136 that the array's 32.5 kHz frame rate allows at 118 MHz (one frame
-every 3,630 cycles, with the 37 kHz of 3,136 cycles kept as margin).
+every 3,630 cycles, with the 37 kHz of 3,136 cycles kept as margin). At
+140 MHz the same 3,136 cycles take 22.4 us, a frame rate of 44.6 kHz.
 
 Column enables
 --------------
@@ -430,9 +431,12 @@ Clocks
    * - clock
      - period
      - runs
-   * - ``clk_core``
-     - 8.474 ns (118 MHz at slow, 1.08 V, 125 C)
+   * - ``clk_core``, mode ``func_140``
+     - 7.143 ns (140 MHz at slow, 1.08 V, 125 C)
      - every unit but the ring segment, the nine SRAM clock pins
+   * - ``clk_core``, mode ``func``
+     - 8.474 ns (118 MHz at slow, 1.08 V, 125 C)
+     - the same, on the same layout
    * - ``clk_ring``
      - 50 ns (20 MHz), asynchronous to ``clk_core``
      - ring segment, ring registers, ring side of the transfers
@@ -440,15 +444,27 @@ Clocks
      - 40 ns on both clock ports
      - scan shift
 
-The SRAM read path (clock to DOUT 6.42 to 6.60 ns at slow, with 5% derate
-and 0.25 ns uncertainty) leaves about 1.2 ns for setup, wire and skew. Every
-DOUT bit therefore goes straight into its capture register with no logic,
-and these registers sit along the macro's pin edge. The column enable bank
-(5.15 ns) is treated the same way. The SRAMs' input hold is 0.7 to 1.05 ns at
-slow against a flop's 0.3 to 0.45 ns clock to output, so each SRAM clock pin
-is tapped about 0.5 ns ahead of its bank registers. That also widens the
-read path. The delay cells that remain count against the 8% hold-buffer
-limit.
+The block has two speed grades on one layout. Both functional modes read
+the same constraints, with the ``clk_core`` period as a variable, and the
+flow closes to the faster one. A frame of 3,072 to 3,136 cycles takes
+22.4 us at 140 MHz (44.6 kHz) and 26.6 us at 118 MHz. The port budgets keep
+their nanoseconds in both grades, because the channel to the rasterizer and
+the formatter's abutment do not get faster.
+
+The SRAM read path (clock to DOUT 6.42 to 6.73 ns at slow, by clock slew and
+load) leaves, at 7.143 ns with the capture register's setup, 0.25 ns
+uncertainty and 5% derate on both clock branches, nothing for wire and skew
+unless the memory is clocked ahead of its registers. Every DOUT bit
+therefore goes straight into its capture register with no logic, and these
+registers sit along the macro's pin edge. The column enable bank (5.15 to
+5.30 ns) is treated the same way. Each window bank's SRAM clock pin is
+tapped about 0.6 to 0.7 ns ahead of its bank registers, which leaves the
+read 0.2 to 0.4 ns of slack, and the column enable bank's about 0.55 ns.
+The lead also keeps the SRAMs' input hold (0.7 to 1.05 ns at slow against a
+flop's 0.3 to 0.45 ns clock to output) within a few delay cells, and their
+address and data setup is negative (-0.2 to -1.27 ns), while A_MEN and
+A_WEN need +0.31 to +0.97 ns, which the lead leaves about 4.5 ns to spare.
+The delay cells that remain count against the 8% hold-buffer limit.
 
 Resets
 ------
@@ -694,7 +710,11 @@ plan put them through the second placement, which otherwise slides a buffer
 along its nets wherever the wire length stays the same (a level-7 buffer
 once slid 540 um, onto a net routed to 1,251 um that the crosstalk
 estimate flagged). Detailed placement then legalizes them, and each is
-sized again for its net's length once its loads have moved. A free buffer
+sized again for its net's length once its loads have moved. The gates
+that drive the distribution nets (the reset bypass muxes and the ands of
+the handshake resets) are held beside their roots as well: left free at
+7.143 ns, the core reset's bypass mux slid 290 um from its root, and that
+``mux2_2`` net was flagged at 0.66 of the supply. A free buffer
 or inverter on any other reset net, such as the repairs' buffers between a
 reset port and its synchronizers, is sized by the same lengths after the
 last repair. The nets above the leaf nets, the root's included, route at
@@ -790,21 +810,43 @@ switching neighbours add.
    * - skew, the spread of the registers' clock arrival
      - 15% of the mean insertion delay
    * - mean insertion delay
-     - 2.2 ns
+     - 1.79 ns at slow, a quarter of the faster period
    * - each memory tap's lead over the mean arrival at the registers that
        drive its inputs
      - 15% to 50% of the mean insertion delay
 
-The skew limit is 0.25 to 0.3 ns at slow, under 4% of the period. The
-tree is built to 0.08 ns, but the builder balances gated branches only
+The skew limit is about 0.24 ns at slow, under 4% of the faster period.
+The tree is built to 0.08 ns, but the builder balances gated branches only
 coarsely, and hold repair within the 8% budget covers the rest. The
-insertion delay is a quarter of the period at most, so that the chip can
-balance its clock to the block's without a tree of its own in front. The
-lead keeps the SRAM input hold (up to 0.85 ns at slow, against 0.3 ns of a
-flop's clock to output) within about one delay cell an input at the low
-end. At the high end the tap would come from the trunk's first levels,
-where a tap buffer can no longer set it finely, while the read path's hold
-at fast (2.35 ns from clock to ``DOUT``) would still be met.
+insertion delay is a quarter of the faster period at most, so that the chip
+can balance its clock to the block's without a tree of its own in front.
+The lead keeps the SRAM input hold (up to 0.85 ns at slow, against 0.3 ns
+of a flop's clock to output) within about one delay cell an input at the
+low end. At the high end the tap would come from the tree's first level,
+while the read path's hold at fast (2.35 ns from clock to ``DOUT``) would
+still be met.
+
+The tree builder is given buffers and inverters to choose from. Left to
+choose at 7.143 ns it kept to buffers, whose levels below the clock gates
+are slower than inverter pairs, and the mean insertion delay at slow rose
+to 1.87 ns. Each memory's clock pin leaves the net while the tree is built
+and is then tapped from a tree net of the clock's polarity:
+
+- the tap is a ``buf_8`` or ``buf_16`` beside the driver of the net it
+  taps, and drives the long wire to its memory itself
+- the window banks aim at 0.7 ns of lead and the column enable bank at
+  0.55 ns, on placement estimates; the best three nets by arrival and
+  distance are tried with each size, and the nearest to the aim is kept
+- a tree net takes at most three taps, and the trunk's nets and the taps'
+  own nets are never tapped
+
+Taps placed at their memories on the tree's upper nets loaded those nets
+with the long wires, and after routing half the registers arrived 0.1 ns
+late (skew at fast 17% of the insertion delay). Taps on the trunk's last
+net slowed every register by 0.12 ns. The upper tree levels are
+inverters, so the earliest nets of the clock's polarity lead the
+registers by about 0.6 ns once routed, and the window banks' leads come
+out a little under their aim.
 
 Floorplan
 =========
@@ -934,6 +976,14 @@ Revisions
      - B, metal revision 1
      - holds at 65,535
 
+Release 1.4 adds the 140 MHz grade on a new base layout of both
+steppings, with the same RTL, outline, memories, pins, grid, spares and
+scan, and with the memory taps, clock cells and reset holds of the section
+Clock and reset distribution. The 118 MHz grade stays signed off on the
+same layouts, and metal revision 1 is built again on them. Its ECO keeps
+the wires of nets that only gain a spare's input, because routed anew a
+counter bit's net moved a via of a held clock net.
+
 Release 1.2 is a new base layout of both steppings, with the clock and
 reset distribution of the section Clock and reset distribution. The RTL,
 constraints, floorplan, memories, pins, grid, spares and scan stay as in
@@ -970,7 +1020,7 @@ Budgets
    * - other ports, any mode
      - 2.0 ns outside
    * - crossings and asynchronous inputs
-     - ``set_max_delay`` of at most 8.0 ns
+     - ``set_max_delay`` of at most 7.0 ns, under the faster core period
    * - maximum transition
      - 1.2 ns (B stepping 0.8 ns)
    * - uncertainty
@@ -979,6 +1029,23 @@ Budgets
    * - port drivers and loads
      - ``sg13g2_buf_4``; 10 fF on formatter and other outputs, 20 fF on
        raster and ring outputs
+
+At 7.143 ns the inside of the block gets what the outside leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at 7.143 ns, slow
+     - inside the block
+   * - raster pins to and from their registers at the west edge
+     - 7.143 - 4.2 - 0.25 = 2.69 ns
+   * - formatter inputs, ``fmt_ready`` through the FIFO output register's
+       clock gate included
+     - 7.143 - 3.0 - 0.25 = 3.89 ns
+   * - the one-cycle loop, the four aligner stages
+     - 6.9 ns less on-chip variation and clock skew
+   * - power recovery, kept at every resized cell
+     - 0.36 ns of setup slack (5% of the period)
 
 The design is flat, so timing across a hierarchy of hardened blocks does not
 apply. The static IR drop limit of 3% per rail is the whole budget of this
@@ -999,12 +1066,13 @@ The router's own power recovery is not used. It took transitions up to
 1.8 ns, past even the A stepping's limit, and in most runs it took its
 sizing back whole.
 
-Recovery times the design on placement estimates. The global-route
-estimates of that session gave some long nets half their extracted
-capacitance, while the placement estimates read transitions 0.03 ns below
-extraction at the median and 0.12 ns below at the 90th percentile. Each
-pass steps down the cells above a slack threshold (3.0, 2.0, 1.5, 1.2 and
-1.0 ns), and a cell that then breaks a bound goes back to its first size
+Recovery times the design on placement estimates in the faster grade.
+The global-route estimates of that session gave some long nets half their
+extracted capacitance, while the placement estimates read transitions
+0.03 ns below extraction at the median and 0.12 ns below at the 90th
+percentile, and slack lower than extraction on the worst core paths. Each
+pass steps down the cells above a slack threshold (3.0, 2.0, 1.5, 1.0 and
+0.6 ns), and a cell that then breaks a bound goes back to its first size
 for good.
 
 .. list-table::
@@ -1013,26 +1081,27 @@ for good.
    * - bound, on placement estimates
      - value
    * - setup slack at slow at every changed cell's output
-     - 1.0 ns
+     - 0.36 ns (5% of 7.143 ns)
    * - transition at any pin
      - 0.52 ns, or no worse than before for a pin already above it
    * - transition bound derived from
      - the B stepping's 0.8 ns, less its ECO's 20% margin, less 0.12 ns
        for the estimates
 
-The slack that counts is the final layout's on extracted parasitics, which
-must keep at least 0.85 ns (10% of the period) at slow on both steppings.
-The transition bound is tighter than the B stepping's ECO target, so that
-the ECO does not size the cells back. Hold is not bounded apart, because a
+The slack that counts is the final layout's on extracted parasitics. A
+step of the final stage times every resized cell there, at slow in the
+faster grade, and stops the flow if one keeps less than 0.36 ns. The
+transition bound is tighter than the B stepping's ECO target, so that the
+ECO does not size the cells back. Hold is not bounded apart, because a
 smaller combinational cell only slows its paths, but it is read at every
 corner on the final layout.
 
-On release 1.2's A layout recovery sized down 222 cells and saved about
-610 um2 of cell area, and on this revision's A layout it sizes down 247
-cells and saves about 744 um2. Most cells with slack to spare are at their
-smallest size already, and most of the larger ones drive nets that the
-transition bound holds, so the workload's power did not change measurably
-on release 1.2's layout.
+Release 1.3's recovery sized down 247 cells for about 744 um2 at a bound
+of 1.0 ns on 8.474 ns. At 7.143 ns the repairs size the same cells up
+first, and recovery then finds 300 to 900 cells with 0.36 ns to spare,
+depending on the placement, for 1,100 to 3,000 um2. Most of the others are
+at their smallest size already or drive nets that the transition bound
+holds.
 
 Size
 ====
