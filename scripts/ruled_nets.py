@@ -7,9 +7,11 @@ import sys
 
 NET = re.compile(r'^\s*- (\S+)')
 RULE = re.compile(r'\+ NONDEFAULTRULE (\S+)')
+SEGMENT = re.compile(r'(?:ROUTED|NEW) \S+ \( (\d+) (\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)')
 
 
-def ruled(path):
+def ruled(path, lengths=None):
+    """Each ruled net's rule; with a dict given, also each net's routed length in database units."""
     rules = {}
     in_nets = False
     net = None
@@ -28,7 +30,22 @@ def ruled(path):
             match = RULE.search(line)
             if match:
                 rules[net] = match.group(1)
+            match = SEGMENT.search(line)
+            if match and lengths is not None:
+                x0, y0 = int(match.group(1)), int(match.group(2))
+                x1 = x0 if match.group(3) == '*' else int(match.group(3))
+                y1 = y0 if match.group(4) == '*' else int(match.group(4))
+                lengths[net] = lengths.get(net, 0) + abs(x1 - x0) + abs(y1 - y0)
     raise SystemExit(f'{path}: no complete NETS section')
+
+
+def units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'UNITS DISTANCE MICRONS (\d+)', line)
+            if match:
+                return int(match.group(1))
+    raise SystemExit(f'{path}: no UNITS DISTANCE MICRONS')
 
 
 def main():
@@ -50,7 +67,15 @@ def main():
     print(f'reference {args.reference}: ' + ', '.join(f'{rule} {count}' for rule, count in sorted(counts.items())))
     failed = False
     for layout in args.layouts:
-        found = ruled(layout)
+        lengths = {}
+        found = ruled(layout, lengths)
+        per_um = units(layout)
+        wire = {}
+        for net, rule in found.items():
+            count, length = wire.get(rule, (0, 0))
+            wire[rule] = (count + 1, length + lengths.get(net, 0))
+        print(f'{layout}: routed wire ' + ', '.join(f'{rule} {count} nets {length / per_um / 1000:.1f} mm'
+                                                   for rule, (count, length) in sorted(wire.items())))
         missing = sorted(net for net in reference if found.get(net) != reference[net])
         extra = sorted(net for net in found if net not in reference)
         if missing or extra:
