@@ -11,7 +11,12 @@ Hand-off views
 
 Four configurations are handed over: the steppings A and B, and their
 metal revision 1, A1 and B1, in which BLANKED_WORDS holds at 65,535
-instead of wrapping (interface specification, register map).
+instead of wrapping (interface specification, register map). Each is
+signed off in two speed grades on the same layout: 140 MHz (``clk_core`` at
+7.143 ns at slow, mode ``func_140``) and 118 MHz (8.474 ns, mode ``func``).
+A frame of 3,072 to 3,136 cycles takes 22.4 us at 140 MHz, a frame rate of
+up to 44.6 kHz, and 26.6 us at 118 MHz. The port budgets are the same in
+both grades, so the slower grade gives the chip no more time at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +63,10 @@ because all rebuild from the repository.
    * - parasitics
      - ``exseq_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
    * - constraints
-     - ``exseq_slice_func.sdc`` and ``exseq_slice_shift.sdc``, with the B
-       stepping's 60 ps hold uncertainty and 0.8 ns transition limit in the
-       B and B1 folders
+     - ``exseq_slice_func_140.sdc`` (``clk_core`` at 7.143 ns),
+       ``exseq_slice_func.sdc`` (8.474 ns) and ``exseq_slice_shift.sdc``,
+       with the B stepping's 60 ps hold uncertainty and 0.8 ns transition
+       limit in the B and B1 folders
    * - spare cells
      - ``exseq_slice_spares.csv``: group, instance, cell, place and
        orientation of every spare cell, so that a later metal change can be
@@ -87,44 +93,53 @@ The die is an L of 2,370 x 1,880 um with the northeast notch from x =
 holds no cells, wires or grid, and the top may route through it. The block
 uses Metal1 to Metal5 for signals. Its supply pins VDD and VSS are the
 TopMetal1 straps, and TopMetal2 is left to the chip. The block's own static
-drop is measured with the straps fed over the TopMetal1 pins (run route-10:
-0.052% at 33.6 mW), so the chip's share of the 3% limit is what remains above
+drop is measured with the straps fed over the TopMetal1 pins (run route-11:
+0.087% at 40.4 mW, the 140 MHz grade), so the chip's share of the 3% limit is what remains above
 the TopMetal1 pins.
 
 Power
 =====
 
 Sign-off gives the block's power on the bench's workload case at the
-typical corner (1.20 V, 25 C), with the final netlist, its extracted
-parasitics and the signed-off period of 8.474 ns. The workload streams
-full-rate rows into the window while the formatter takes words every cycle,
-12,288 words in 15,396 core cycles, with the register ring running beside
-it.
+typical corner (1.20 V, 25 C), with the final netlist and its extracted
+parasitics, at the signed-off period of 7.143 ns. The 118 MHz figure is the
+project's own: sign-off's power step on the same layout with the workload
+run at 8.474 ns (``make power-118``). The workload streams full-rate rows
+into the window while the formatter takes words every cycle, 12,288 words
+in 15,402 core cycles, with the register ring running beside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - part (run route-10, A)
-     - mW
+   * - part (run route-11, A)
+     - mW at 140 MHz
+     - mW at 118 MHz
    * - clock tree
-     - 5.77
+     - 7.39
+     - 6.26
    * - registers
-     - 15.23
+     - 17.98
+     - 15.22
    * - combinational logic
-     - 4.58
+     - 5.45
+     - 4.60
    * - memories
+     - 9.54
      - 8.05
    * - leakage
      - 0.01
+     - 0.01
    * - total
-     - 33.63
+     - 40.36
+     - 34.13
 
-B, A1 and B1 are within 0.03 mW of A. The window reads a bank only when the
-word takes a mirror from it, 2.25 reads an issued word on the workload, so
-a pattern whose words take both rows and both words of a row reads up to
-three banks a word and spends more in the memories. The chip's figure must
-use its own workloads and corners; nothing here was measured at slow or
-fast, or with the chip's activity.
+The workload's energy is 4.44 uJ in both grades, so power scales with the
+clock. B, A1 and B1 are within 0.02 mW of A at 140 MHz. The window reads a
+bank only when the word takes a mirror from it, 2.25 reads an issued word
+on the workload, so a pattern whose words take both rows and both words of
+a row reads up to three banks a word and spends more in the memories. The
+chip's figure must use its own workloads and corners; nothing here was
+measured at slow or fast, or with the chip's activity.
 
 Pin order on the formatter side
 ===============================
@@ -169,11 +184,13 @@ Timing at the boundary
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's clocks must arrive with the block's insertion delay in view
-(a mean of 1.68 ns for ``clk_core`` and 1.26 ns for ``clk_ring`` at slow in
-run route-9, for both steppings and both metal revisions).
+(a mean of 1.58 ns for ``clk_core`` and 1.15 ns for ``clk_ring`` at slow in
+run route-11, for both steppings and both metal revisions).
 Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
-asynchronous inputs into synchronizers, bounded to 8 ns.
+asynchronous inputs into synchronizers, bounded to 7 ns, and so are the
+ring's handshake crossings. Timing views are per corner and serve both
+grades; the grade is set by the constraints file the chip reads.
 
 What the chip must check
 ========================
@@ -209,9 +226,9 @@ Clock and reset nets
   port up the middle of the way between the column enable bank and the east
   stack, and the tree branches 80 um above the bank. The chip sees one
   clock pin and one insertion delay a corner.
-- 161 clock nets carry a routing rule named ``clock_rule`` (twice the
+- 260 clock nets carry a routing rule named ``clock_rule`` (twice the
   minimum spacing on Metal2 to Metal5, twice the width on Metal4 and
-  Metal5) and 154 reset tree nets one named ``reset_rule`` (twice the
+  Metal5) and 300 reset tree nets one named ``reset_rule`` (twice the
   spacing). The rules are in the block's DEF, and a chip that reroutes the
   block's nets must keep them. The list of ruled nets is the same on A, B,
   A1 and B1, which the project's ruled-list check compares. The block's

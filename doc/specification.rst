@@ -682,19 +682,22 @@ off only around its own repairs and puts it back before it routes.
 A double-spaced net keeps the track on each side free, so a bundle of n
 ruled nets takes 2n + 1 tracks where the default rule takes n, and double
 width takes about one track more a net. The clock gates of the bad flags
-and the output FIFO add 25 gate inputs and the upper nets above them, so
-the clock rule covers 262 nets and about 62 mm of wire, against 161 nets
-and 46 mm in release 1.2. The reset rule covers 154 nets as before, but
-about 44 mm of wire against 28 mm, because the tree buffers now stay where
-the plan put them while the second placement moves their loads. The clock
-rule thus takes about 190 mm of track instead of 62, and the reset rule
-about 89 mm instead of 44. That is under 1% of the tracks of
-Metal2 to Metal5 over the core (about 32,000 mm), but the ruled nets gather
-where the trees cross the bank channels, at the inside corner beside the
-output FIFO and past the column enable bank. There they take up to 20% of
-a layer's tracks (Metal4 at the inside corner), and the global route's
-demand stays under 75% of the tracks of every layer at each channel mouth,
-at the inside corner and past the column enable bank.
+and the output FIFO add 25 gate inputs and the upper nets above them, and
+the memory taps' nets now run from the upper tree to the memories, so the
+clock rule covers 260 nets and about 64 mm of wire in release 1.4 (262 nets
+and 61 mm in release 1.3, 161 nets and 46 mm in release 1.2). The reset
+rule covers 300 nets and about 41 mm, where release 1.3 had 154 nets and
+43 mm: the reset trees are planned anew from each placement, and this one
+gave the core reset 10 levels and 768 buffers, mostly ``buf_2``, instead of
+9 levels and 576. The clock rule thus takes about 200 mm of track instead
+of 64, and the reset rule about 83 mm instead of 41. That is under 1% of
+the tracks of Metal2 to Metal5 over the core (about 32,000 mm), but the
+ruled nets gather where the trees cross the bank channels, at the inside
+corner beside the output FIFO and past the column enable bank. There they
+take up to 7% of a layer's tracks, and the global route's demand stays
+under 85% of the tracks of every layer at each channel mouth, at the
+inside corner and past the column enable bank (83% of Metal4 at the west
+mouth at y 1,057 to 1,157 um in run route-11, 74% in release 1.3).
 
 The reset trees are planned from the first placement as a tree of
 ``sg13g2_buf_*`` per synchronized reset. A cluster with loads straight
@@ -1097,11 +1100,12 @@ smaller combinational cell only slows its paths, but it is read at every
 corner on the final layout.
 
 Release 1.3's recovery sized down 247 cells for about 744 um2 at a bound
-of 1.0 ns on 8.474 ns. At 7.143 ns the repairs size the same cells up
-first, and recovery then finds 300 to 900 cells with 0.36 ns to spare,
-depending on the placement, for 1,100 to 3,000 um2. Most of the others are
-at their smallest size already or drive nets that the transition bound
-holds.
+of 1.0 ns on 8.474 ns. At 7.143 ns the repairs size the paths for the
+faster period first, and on run route-11's A layout recovery then sizes
+down 380 cells for 1,158 um2, the worst of which keeps +0.640 ns on
+extraction (362 to 949 cells in that run's trials, by placement). Most of
+the others are at their smallest size already or drive nets that the
+transition bound holds.
 
 Size
 ====
