@@ -221,11 +221,7 @@ dict for {name net} $touched {
 }
 puts "ECO [dict size $touched] nets rerouted"
 global_route -end_incremental
-# The clock, reset and tie nets are held, so that the router moves the touched nets' other
-# neighbours. Without that, a via of a clock leaf net beside the patch was moved by 0.42 um.
-set held [lsort -unique [concat [dict keys [clock_tree_nets]] [dict keys [reset_nets]] [dict keys [tie_nets]]]]
-foreach name $held { [$block findNet $name] setDoNotTouch 1 }
-detailed_route -output_drc $results/9_final_drc.rpt -verbose 1 -first_nets $held
+detailed_route -output_drc $results/9_final_drc.rpt -verbose 1
 puts "REPORT antenna nets [check_antennas]"
 
 # CHANGES AGAINST THE START
