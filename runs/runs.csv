@@ -30,3 +30,7 @@ eco-b-5,sign-off (B),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b 
 metal-a1-3,sign-off (A1),1.137,0,0.051,,0,844930,9b50993,SIGNOFF PASS exseq_slice_a1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
 metal-b1-3,sign-off (B1),1.139,0,0.035,,0,845997,9b50993,SIGNOFF PASS exseq_slice_b1 with extra DRC rules; 13 spare cells; 32 nets rerouted; no clock reset or tie wire or rule changed; estimate clear; figures recorded
 clean-5,sign-off of all four configurations from an empty build (release bars),1.137,0,0.051,,0,844930,2098c69,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release; record 18 19 18 18 of 18 19 18 18 equal; crosstalk step stops on no clock reset or tie net on the four; ruled list the same 416 nets; own checks and all equivalence jobs pass; 66 min
+route-11,sign-off (A),0.287,0,0.066,,0,845349,56273d3,SIGNOFF PASS with extra DRC rules in func_140 (7.143 ns) and func (+1.618 ns); built from 8b39db7; 40.36 mW at 140 MHz and 34.13 mW at 118 MHz (project figure); skew 7.3% / 8.9% / 10.6% of insertion 1.582 ns; window leads 0.555 to 0.657 ns; clock_rule 260 nets 64.0 mm; reset_rule 300 nets 41.4 mm; figures recorded
+eco-b-6,sign-off (B),0.284,0,0.046,,0,846042,56273d3,SIGNOFF PASS exseq_slice_b with extra DRC rules in both grades (+1.615 ns in func); 40.37 mW; 66 added; 47 resized; 13 moved (0.031%); estimate clear; figures recorded
+metal-a1-4,sign-off (A1),0.287,0,0.066,,0,845349,3cb560d,SIGNOFF PASS exseq_slice_a1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded
+metal-b1-4,sign-off (B1),0.284,0,0.046,,0,846042,3cb560d,SIGNOFF PASS exseq_slice_b1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded

@@ -15,22 +15,22 @@ exseq_slice,setup_slack_ns,0.286878
 exseq_slice,synth_cells,30156
 exseq_slice,timed_endpoints,62762
 exseq_slice,wire_length_um,3.30107e+06
-exseq_slice_a1,bench_cycles,15396
+exseq_slice_a1,bench_cycles,15402
 exseq_slice_a1,bench_frame_cycles,3072
 exseq_slice_a1,bench_request_latency,8
-exseq_slice_a1,cell_area_um2,844930
+exseq_slice_a1,cell_area_um2,845349
 exseq_slice_a1,core_area_um2,4.38752e+06
 exseq_slice_a1,die_area_um2,4.4556e+06
-exseq_slice_a1,excepted_endpoints,7082
+exseq_slice_a1,excepted_endpoints,7444
 exseq_slice_a1,exceptions,20
-exseq_slice_a1,hold_slack_ns,0.051379
-exseq_slice_a1,max_delays_ns,8
-exseq_slice_a1,period_ns,8.474
-exseq_slice_a1,power_mw,33.6301
-exseq_slice_a1,setup_slack_ns,1.1374
+exseq_slice_a1,hold_slack_ns,0.065636
+exseq_slice_a1,max_delays_ns,7
+exseq_slice_a1,period_ns,7.143
+exseq_slice_a1,power_mw,40.3567
+exseq_slice_a1,setup_slack_ns,0.286878
 exseq_slice_a1,synth_cells,30153
-exseq_slice_a1,timed_endpoints,41840
-exseq_slice_a1,wire_length_um,3.27576e+06
+exseq_slice_a1,timed_endpoints,62762
+exseq_slice_a1,wire_length_um,3.30372e+06
 exseq_slice_b,bench_cycles,15402
 exseq_slice_b,bench_frame_cycles,3072
 exseq_slice_b,bench_request_latency,8
