@@ -256,7 +256,7 @@ Clock figures come from the project's clock report, without derating.
      - release 1.3 (clean-5)
      - release 1.4 (route-11, eco-b-6)
    * - setup in ``func_140``, A
-     - -0.194 / not run / not run ns
+     - -0.194 / +1.379 / +2.043 ns
      - +0.287 / +1.732 / +2.063 ns
    * - setup in ``func``, A
      - +1.137 / +2.710 / +3.374 ns
