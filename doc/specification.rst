@@ -459,7 +459,8 @@ therefore goes straight into its capture register with no logic, and these
 registers sit along the macro's pin edge. The column enable bank (5.15 to
 5.30 ns) is treated the same way. Each window bank's SRAM clock pin is
 tapped about 0.6 to 0.7 ns ahead of its bank registers, which leaves the
-read 0.2 to 0.4 ns of slack, and the column enable bank's about 0.55 ns.
+read 0.2 to 0.4 ns of slack (+0.287 to +0.363 ns in run route-11), and the
+column enable bank's about 0.55 ns.
 The lead also keeps the SRAMs' input hold (0.7 to 1.05 ns at slow against a
 flop's 0.3 to 0.45 ns clock to output) within a few delay cells, and their
 address and data setup is negative (-0.2 to -1.27 ns), while A_MEN and
@@ -717,7 +718,7 @@ sized again for its net's length once its loads have moved. The gates
 that drive the distribution nets (the reset bypass muxes and the ands of
 the handshake resets) are held beside their roots as well: left free at
 7.143 ns, the core reset's bypass mux slid 290 um from its root, and that
-``mux2_2`` net was flagged at 0.66 of the supply. A free buffer
+``mux2_2`` net was flagged at 0.66 of the supply (run route-11, trial 3). A free buffer
 or inverter on any other reset net, such as the repairs' buffers between a
 reset port and its synchronizers, is sized by the same lengths after the
 last repair. The nets above the leaf nets, the root's included, route at
@@ -832,7 +833,7 @@ still be met.
 The tree builder is given buffers and inverters to choose from. Left to
 choose at 7.143 ns it kept to buffers, whose levels below the clock gates
 are slower than inverter pairs, and the mean insertion delay at slow rose
-to 1.87 ns. Each memory's clock pin leaves the net while the tree is built
+to 1.87 ns (run route-11, trial 1). Each memory's clock pin leaves the net while the tree is built
 and is then tapped from a tree net of the clock's polarity:
 
 - the tap is a ``buf_8`` or ``buf_16`` beside the driver of the net it
@@ -845,11 +846,13 @@ and is then tapped from a tree net of the clock's polarity:
 
 Taps placed at their memories on the tree's upper nets loaded those nets
 with the long wires, and after routing half the registers arrived 0.1 ns
-late (skew at fast 17% of the insertion delay). Taps on the trunk's last
-net slowed every register by 0.12 ns. The upper tree levels are
-inverters, so the earliest nets of the clock's polarity lead the
-registers by about 0.6 ns once routed, and the window banks' leads come
-out a little under their aim.
+late (skew at fast 17% of the insertion delay, run route-11, trial 6).
+Taps on the trunk's last net slowed every register by 0.12 ns (trial 4).
+The upper tree levels are inverters, so the earliest nets of the clock's
+polarity lead the registers by about 0.6 ns once routed, and the window
+banks' leads come out a little under their aim: 0.555 to 0.657 ns at slow
+in run route-11, where the first, inverting level led by 0.88 ns and more
+(trial 7).
 
 Floorplan
 =========
