@@ -214,7 +214,7 @@ The crosstalk step flags no clock, reset or tie net on A, B, A1 or B1.
 On A it flags three data nets at 0.66 to 0.70, each driven by a
 ``buf_1`` over 177 to 348 um (``net18408``, ``net15224``, ``net18440``);
 data nets are not in its stopping classes. The longest tie net of the
-reset class is 103 um of routed wire against the step's 200 um.
+reset class is 127 um of routed wire (``tie_high_0506``) against the step's 200 um.
 
 Two nets that release 1.3's record left unnamed:
 

@@ -34,3 +34,4 @@ route-11,sign-off (A),0.287,0,0.066,,0,845349,56273d3,SIGNOFF PASS with extra DR
 eco-b-6,sign-off (B),0.284,0,0.046,,0,846042,56273d3,SIGNOFF PASS exseq_slice_b with extra DRC rules in both grades (+1.615 ns in func); 40.37 mW; 66 added; 47 resized; 13 moved (0.031%); estimate clear; figures recorded
 metal-a1-4,sign-off (A1),0.287,0,0.066,,0,845349,3cb560d,SIGNOFF PASS exseq_slice_a1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded
 metal-b1-4,sign-off (B1),0.284,0,0.046,,0,846042,3cb560d,SIGNOFF PASS exseq_slice_b1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded
+clean-6,sign-off of all four configurations from an empty build (release bars),0.287,0,0.066,,0,845349,dc1149b,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release in both grades; record 18 19 18 18 of 18 19 18 18 equal; four final DEFs equal to the whole runs'; crosstalk step stops on no clock reset or tie net; ruled list the same 560 nets; own checks and all equivalence jobs pass; 56 min

@@ -21,7 +21,11 @@ the routed A database), and metal revision 1 of each, A1 (`exseq_slice_a1`)
 and B1 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead
 of wrapping. Each judged both functional modes, `func_140` at 7.143 ns
 first, and recorded its figures in `runs/signoff.csv`. Nothing is open in
-`signoff/pending` or `tb/pending`. Releases 1.0 (commit 6e346e0),
+`signoff/pending` or `tb/pending`. One `make release` (that is, `make
+signoff` with the release bars) from a fresh clone of commit dc1149b with
+an empty build folder, run clean-6, ended in SIGNOFF PASS for each of the
+four, on layouts equal byte for byte to the whole runs' (`runs/clean-6.rst`).
+Releases 1.0 (commit 6e346e0),
 1.1 (commit ed17e31), 1.2 (commit 6bf3a74) and 1.3 (commit 0bc2964) stay
 buildable from their commits; release 1.3's sign-off under its own limits
 is run clean-5.
@@ -69,7 +73,8 @@ uses, and the read-count check is their test.
 ## Targets
 
 Figures are those of the whole runs route-11, eco-b-6, metal-a1-4 and
-metal-b1-4; run record route-11 compares them with release 1.3. Slack is at
+metal-b1-4, which run clean-6 (commit dc1149b) gave again under the release
+bars; run record route-11 compares them with release 1.3. Slack is at
 slow, 1.08 V, 125 C unless a corner is named.
 
 | target | specification | A | A1 |
