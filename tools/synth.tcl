@@ -6,13 +6,13 @@ set_thread_count $threads
 # LIBRARIES
 # The kit's views from the layout platform, which sign-off reads too. Standard cells come first,
 # because the first library sets the time unit.
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists env(MEMORIES)]} { set memories $env(MEMORIES) }
 read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $views/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach memory $memories { read_liberty $views/lib/${memory}_slow_1p08V_125C.lib }
 read_lef -tech $views/lef/sg13g2_tech.lef
 read_lef $views/lef/sg13g2_stdcell.lef
-read_lef $views/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $views/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+foreach memory $memories { read_lef $views/lef/$memory.lef }
 
 # CELLS KEPT OUT
 # Scan flops come in after the floorplan, delay cells only from hold repair. The wrappers place the

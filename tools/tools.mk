@@ -6,13 +6,12 @@ EQUIVALENCE = eqcheck
 SIMULATOR = poppy
 
 # synthesize(file list, constraints, output folder)
-synthesize = THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1
+synthesize = THREADS=$(THREADS) MEMORIES="$(MEMORIES)" $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1
 
 # reference(file list, output file): the RTL as the equivalence check reads it, without the scan outputs
 reference = $(SYNTHESIS) ref --top exseq_slice --threads $(THREADS) \
 	--lib $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	--lib $(VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	--lib $(VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(MEMORIES:%=--lib $(VIEWS)/lib/%_slow_1p08V_125C.lib) \
 	--remove-port scan_out --findings $(2).found -o $(2) $$(cat $(1))
 
 # layout(stage script, log)
