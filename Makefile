@@ -3,6 +3,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/revision1.mk
 include eco/metal.mk
+include derivative/f.mk
 
 # A stage that fails leaves no result behind.
 .DELETE_ON_ERROR:
@@ -14,10 +15,15 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 STAMPS = $(BUILD)/stamps
 
-RTL_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
-	print(" ".join(os.path.relpath(os.path.join(os.path.dirname(sys.argv[1]), f)) for f in d["files"]))' $(DESIGN_JSON))
+# Sign-off reads a design description's paths from the project's root, wherever the description lies.
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-LAYOUT_ENV = RESULTS=$(BUILD) SDC=$(FUNC_SDC)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+EQUIV_JOB ?= tools/equiv.yaml
+HANDOFF_MODES ?= func_140 func shift
+HANDOFF_CONSTRAINTS ?= constraints
+MEMORIES ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LAYOUT_ENV = RESULTS=$(BUILD) SDC=$(FUNC_SDC) MEMORIES="$(MEMORIES)" $(LAYOUT_SETTINGS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan place cts route final gds views ci-flow equiv check-floorplan pictures clean-flow FORCE
@@ -49,10 +55,10 @@ $(BUILD)/synth/synth.v: $(STAMPS)/synth
 
 # FLOORPLAN, SCAN SWAP AND GRID
 $(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC))
+	$(call stamp,$< flow/setup.tcl $(FLOORPLAN_SCRIPT) $(FUNC_SDC))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
-	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/synth.v $(call layout,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/synth.v $(call layout,$(FLOORPLAN_SCRIPT),$(BUILD)/1_floorplan.log)
 
 $(STAMPS)/scan: $(BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/1_floorplan.def flow/setup.tcl flow/scan_replace.tcl)
@@ -113,7 +119,6 @@ $(BUILD)/9_final.odb: $(STAMPS)/final
 # GDS AND HAND-OFF VIEWS
 PYTHON_EXE ?= python3
 HANDOFF = $(BUILD)/handoff
-MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 $(STAMPS)/gds: $(BUILD)/9_final.odb FORCE
 	$(call stamp,$(BUILD)/9_final.def flow/merge_gds.py)
@@ -137,8 +142,8 @@ $(HANDOFF)/exseq_slice.gds: $(STAMPS)/handoff
 	for corner in slow typ fast; do \
 		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
 	done
-	for mode in func_140 func shift; do \
-		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=slow MODE=$$mode $(call layout,flow/views.tcl,$(HANDOFF)/$$mode.log) || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+		RESULTS=$(BUILD) HANDOFF=$(HANDOFF) CORNER=slow MODE=$$mode CONSTRAINTS=$(HANDOFF_CONSTRAINTS) $(call layout,flow/views.tcl,$(HANDOFF)/$$mode.log) || exit 1; \
 	done
 	python3 flow/spare_list.py $(BUILD)/9_final.def > $(HANDOFF)/exseq_slice_spares.csv
 	cp $(BUILD)/9_final.v $(HANDOFF)/exseq_slice.v
@@ -155,7 +160,7 @@ check-floorplan: $(BUILD)/4_global.odb
 	python3 scripts/check_floorplan.py --stage global $(BUILD)/4_global.def
 
 $(STAMPS)/equiv: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(RTL_FILES) $(BUILD)/4_global_functional.v tools/equiv.yaml tools/tools.mk)
+	$(call stamp,$(RTL_FILES) $(BUILD)/4_global_functional.v $(EQUIV_JOB) tools/tools.mk)
 
 # The checker refuses symbolic links and inputs in its working folder, so the job runs in the real
 # folder with its inputs one level down. Only a pass leaves the target, so a failed proof runs again.
@@ -165,7 +170,7 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv
 	$(call reference,$(BUILD)/synth/rtl.f,$(BUILD)/equiv/in/reference.v)
 	cp $(BUILD)/4_global_functional.v $(BUILD)/equiv/in/placed.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
-	sed -e "s|@VIEWS@|$(VIEWS)|g" tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	sed -e "s|@VIEWS@|$(VIEWS)|g" $(EQUIV_JOB) > $(BUILD)/equiv/job.yaml
 	$(call equivalence,$$(realpath $(BUILD)/equiv))
 	touch $@
 
@@ -175,7 +180,7 @@ equiv: $(BUILD)/equiv/passed
 pictures: $(BUILD)/5_place.png
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
-	DEF=$(BUILD)/$*.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/$*.picture.log 2>&1
+	DEF=$(BUILD)/$*.def PICTURE=$@ MEMORIES="$(MEMORIES)" $(PICTURE) flow/picture.tcl > $(BUILD)/$*.picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)

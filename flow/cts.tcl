@@ -112,7 +112,7 @@ proc tree_nets {block} {
             if {[$iterm isOutputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[string match *_u_macro_clock* [$inst getName]]} { incr taps }
+            if {[regexp {_u_(macro|lower|upper)_clock} [$inst getName]]} { incr taps }
             set master [[$inst getMaster] getName]
             if {[regexp {^sg13g2_(buf|inv)_} $master]} {
                 set output [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
@@ -122,7 +122,7 @@ proc tree_nets {block} {
             }
         }
         if {!$inverted && $loads < 8 && $taps < 3 && ![$net isDoNotTouch] && ![string match clk_core_trunk_* [$net getName]]
-                && ![string match *_u_macro_clock* [$net getName]]} {
+                && ![regexp {_u_(macro|lower|upper)_clock} [$net getName]]} {
             lappend found $net
         }
     }

@@ -1,8 +1,9 @@
 set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $views/sg13g2_tech.lef
 read_lef $views/sg13g2_stdcell.lef
-read_lef $views/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $views/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(MEMORIES)]} { set memories $::env(MEMORIES) }
+foreach memory $memories { read_lef $views/$memory.lef }
 read_def $::env(DEF)
 
 # Whole block, with and without the supply grid. Display options stay set for later pictures.

@@ -11,6 +11,7 @@ source [file dirname [info script]]/net_classes.tcl
 # 7.143 ns) here and at least that on extraction, which the final stage checks.
 estimate_parasitics -placement
 set recovery_slack 0.36
+if {[info exists ::env(RECOVERY_KEPT_NS)]} { set recovery_slack $::env(RECOVERY_KEPT_NS) }
 
 # Transition bound
 # The B stepping's 0.8 ns less its ECO's 20% margin, less 0.12 ns for the estimates, so that the ECO

@@ -4,6 +4,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $::env(RESULTS)
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(MEMORIES)]} { set memories $::env(MEMORIES) }
 
 proc read_layout_views {} {
     global platform memories

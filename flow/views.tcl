@@ -25,7 +25,7 @@ proc write_constraints {mode} {
         set ::env(CORE_PERIOD_NS) [dict get $periods $mode]
         read_sdc constraints/func.sdc
     } else {
-        read_sdc constraints/$mode.sdc
+        read_sdc $::env(CONSTRAINTS)/$mode.sdc
     }
     write_sdc $handoff/exseq_slice_$mode.sdc
 }
