@@ -4,6 +4,7 @@ include eco/eco.mk
 include eco/revision1.mk
 include eco/metal.mk
 include derivative/f.mk
+include derivative/checks_f.mk
 
 # A stage that fails leaves no result behind.
 .DELETE_ON_ERROR:

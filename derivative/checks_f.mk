@@ -1,0 +1,90 @@
+# Included ahead of the flow's rules, these rules must not become the default goal.
+goal_before_checks_f := $(.DEFAULT_GOAL)
+
+# LISTS
+# Further checks of derivative F join these with a rule line of their own (checks-f: NAME).
+.PHONY: checks-f checks-f-selftest half-select half-select-bad
+checks-f: half-select
+checks-f-selftest: half-select-bad
+
+# F'S BENCH RUNS
+# These read F's design description when a recipe runs, after the description is built.
+F_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(F_DESIGN))
+F_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(F_DESIGN))
+F_RUNS = $(shell python3 -c 'import json, sys; \
+	print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(F_DESIGN))
+F_PERIOD = $(shell python3 -c 'import json, sys; \
+	print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"])' $(F_DESIGN))
+F_MODELS = $(REVISION1_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(REVISION1_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(REVISION1_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach memory,$(F_MEMORIES),$(REVISION1_KIT)/sg13g2_sram/verilog/$(memory).v)
+
+# HALF SELECT
+# Every run of F's bench with the half-select monitor bound into the testbench. The runs climb out
+# of tests/cases into the revision's cases, so they start from the project's root as in sign-off.
+HALF_SELECT = $(CHECKS)/half_select
+HALF_SELECT_MONITOR = derivative/half_select_monitor.sv
+
+# half_select_run(label, folder, RTL files): a line a run, each run's verdict and alternating
+# back-to-back reads in folder/verdicts, and a failure if any run failed
+half_select_run = rm -rf $(2) && mkdir -p $(2) && failed=0 && \
+	test -n "$(F_RUNS)" && test -n "$(F_PERIOD)" || { echo "$(1): FAIL, no runs or clk_core period in $(F_DESIGN)"; exit 1; }; \
+	for run in $(F_RUNS); do \
+		name=$$(echo $$run | sed 's|^+test=\([^,]*/\)*||; s/,+/_/g; s/=//g'); log=$(2)/$$name.log; \
+		$(call simulate,exseq_slice_tb,$(F_MODELS) $(3) $(F_BENCH) $(HALF_SELECT_MONITOR) \
+			$$(echo $$run | tr , ' ') +period_ns=$(F_PERIOD),$$log); \
+		status=$$?; \
+		alternating=$$(sed -n 's/^HALF SELECT: total .*back-to-back, \([0-9]*\) alternating.*/\1/p' $$log); \
+		sed -n -e "s/^HALF SELECT: total /$(1): $$name: /p" -e "s/^HALF SELECT: \([0-9]* captures\)/$(1): $$name: \1/p" $$log; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& grep -q '^HALF SELECT PASS' $$log && [ -n "$$alternating" ]; then \
+			verdict=PASS; \
+		else \
+			reason=$$(grep -m1 -o 'HALF SELECT FAIL.*' $$log || grep -m1 -o 'BENCH FAIL.*' $$log); \
+			verdict="FAIL, $${reason:-no pass line, simulator status $$status} (log $$log)"; failed=$$((failed + 1)); \
+		fi; \
+		echo "$$name $${alternating:-none} $$verdict" >> $(2)/verdicts; \
+		echo "$(1): $$name: $$verdict"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+half-select: $(F_DESIGN)
+	@$(call half_select_run,half-select,$(HALF_SELECT),$(F_RTL)) || \
+		{ echo "half-select: FAIL, $$(grep -c ' FAIL' $(HALF_SELECT)/verdicts) of $(words $(F_RUNS)) runs failed"; exit 1; }; \
+	reached=$$(awk '$$2 > 0 { print $$1 }' $(HALF_SELECT)/verdicts | paste -sd' '); \
+	gaps=$$(awk '$$2 == 0 { print $$1 }' $(HALF_SELECT)/verdicts | paste -sd' '); \
+	if [ -z "$$reached" ]; then \
+		echo "half-select: FAIL, no run reads one bank back-to-back across its halves"; exit 1; \
+	fi; \
+	echo "half-select: PASS, $(words $(F_RUNS)) runs at $(F_PERIOD) ns, alternating back-to-back reads in $$reached"; \
+	echo "half-select: runs without them: $${gaps:-none}"
+
+# A copy of the wrapper whose select register loads from the bank's incoming read and address, one
+# edge before the macros sample them. The testbench must fail on some run, and so must the monitor.
+# The copy reaches the bank's ports by an upward name, which only simulation needs.
+HALF_SELECT_BAD = $(CHECKS)/half_select_bad
+HALF_SELECT_WRAPPER = derivative/rtl/exseq_sram_512x64.v
+half-select-bad: $(F_DESIGN)
+	@rm -rf $(HALF_SELECT_BAD) && mkdir -p $(HALF_SELECT_BAD)/rtl
+	@sed -e 's/^\( *\)if (read)$$/\1if (exseq_window_bank.read)/' \
+		-e 's/^\( *upper_q <= \)upper;/\1exseq_window_bank.address[8];/' \
+		$(HALF_SELECT_WRAPPER) > $(HALF_SELECT_BAD)/rtl/$(notdir $(HALF_SELECT_WRAPPER))
+	@grep -A1 '^ *if (exseq_window_bank.read)$$' $(HALF_SELECT_BAD)/rtl/$(notdir $(HALF_SELECT_WRAPPER)) | \
+		grep -q 'upper_q <= exseq_window_bank.address\[8\];' || \
+		{ echo "half-select-bad: FAIL, the wrapper has no select register to load early"; exit 1; }
+	@if ( $(call half_select_run,half-select-bad,$(HALF_SELECT_BAD)/run,$(patsubst $(HALF_SELECT_WRAPPER),$(HALF_SELECT_BAD)/rtl/$(notdir $(HALF_SELECT_WRAPPER)),$(F_RTL))) ); then \
+		echo "half-select-bad: FAIL, every run passed a select register that loads one edge early"; exit 1; \
+	fi; \
+	logs=$(HALF_SELECT_BAD)/run; \
+	bench=$$(grep -l '^BENCH FAIL' $$logs/*.log | xargs -rn1 basename | sed 's/\.log$$//' | paste -sd' '); \
+	monitor=$$(grep -l 'HALF SELECT FAIL: [0-9]* captures took other data' $$logs/*.log | xargs -rn1 basename | sed 's/\.log$$//' | paste -sd' '); \
+	stopped=$$(grep -L '^BENCH \(PASS\|FAIL\)' $$logs/*.log | wc -l); \
+	if [ -n "$$bench" ] && [ -n "$$monitor" ] && [ $$stopped -eq 0 ]; then \
+		echo "half-select-bad: PASS, the testbench failed the early select in $$bench, the monitor in $$monitor"; \
+	else \
+		echo "half-select-bad: FAIL, testbench failures in $${bench:-no run}, monitor failures in $${monitor:-no run}," \
+			"$$stopped runs without the testbench's verdict (logs in $$logs)"; exit 1; \
+	fi
+
+.DEFAULT_GOAL := $(goal_before_checks_f)
