@@ -3,9 +3,9 @@ goal_before_checks_f := $(.DEFAULT_GOAL)
 
 # LISTS
 # Further checks of derivative F join these with a rule line of their own (checks-f: NAME).
-.PHONY: checks-f checks-f-selftest half-select half-select-bad
+.PHONY: checks-f checks-f-selftest half-select half-select-bad half-select-gap-bad
 checks-f: half-select
-checks-f-selftest: half-select-bad
+checks-f-selftest: half-select-bad half-select-gap-bad
 
 # F'S BENCH RUNS
 # These read F's design description when a recipe runs, after the description is built.
@@ -85,6 +85,22 @@ half-select-bad: $(F_DESIGN)
 	else \
 		echo "half-select-bad: FAIL, testbench failures in $${bench:-no run}, monitor failures in $${monitor:-no run}," \
 			"$$stopped runs without the testbench's verdict (logs in $$logs)"; exit 1; \
+	fi
+
+# The latency run alone, whose banks never read across their halves back-to-back. The check must
+# fail for want of such a read, with the run itself passing.
+HALF_SELECT_GAP = $(CHECKS)/half_select_gap
+half-select-gap-bad: $(F_DESIGN)
+	@rm -rf $(HALF_SELECT_GAP) && mkdir -p $(HALF_SELECT_GAP)
+	@test -n "$(filter %/latency,$(F_RUNS))" || { echo "half-select-gap-bad: FAIL, F's bench has no latency run"; exit 1; }
+	@if $(MAKE) --no-print-directory half-select CHECKS=$(HALF_SELECT_GAP) F_RUNS="$(filter %/latency,$(F_RUNS))" \
+		> $(HALF_SELECT_GAP)/check.log 2>&1; then \
+		echo "half-select-gap-bad: FAIL, the check passed without an alternating read"; exit 1; \
+	elif grep -q '^half-select: latency: PASS$$' $(HALF_SELECT_GAP)/check.log \
+		&& grep -q '^half-select: FAIL, no run reads one bank back-to-back across its halves$$' $(HALF_SELECT_GAP)/check.log; then \
+		echo "half-select-gap-bad: PASS, the check failed on the latency run alone, which has no alternating read"; \
+	else \
+		echo "half-select-gap-bad: FAIL, the check failed for another reason (log $(HALF_SELECT_GAP)/check.log)"; exit 1; \
 	fi
 
 .DEFAULT_GOAL := $(goal_before_checks_f)
