@@ -4,6 +4,7 @@ include eco/eco.mk
 include eco/revision1.mk
 include eco/metal.mk
 include derivative/f.mk
+include derivative/checks_f.mk
 
 # A stage that fails leaves no result behind.
 .DELETE_ON_ERROR:
@@ -26,11 +27,14 @@ MEMORIES ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LAYOUT_ENV = RESULTS=$(BUILD) SDC=$(FUNC_SDC) MEMORIES="$(MEMORIES)" $(LAYOUT_SETTINGS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# The placed layout's floorplan check, which a derivative's own build can replace.
+PLACE_CHECK ?= python3 scripts/check_floorplan.py --stage placed
+
 .PHONY: synth floorplan place cts route final gds views ci-flow equiv check-floorplan pictures clean-flow FORCE
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.png
 place: $(BUILD)/5_place.odb pictures
-	python3 scripts/check_floorplan.py --stage placed $(BUILD)/5_place.def
+	$(PLACE_CHECK) $(BUILD)/5_place.def
 ci-flow: $(BUILD)/4_global.odb check-floorplan equiv
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_route.odb

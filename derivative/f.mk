@@ -23,7 +23,7 @@ synth-f: $(F_DESIGN)
 	$(F_MAKE) synth
 
 place-f: $(F_DESIGN)
-	$(F_MAKE) place
+	$(F_MAKE) place PLACE_CHECK="python3 scripts/check_floorplan.py --derivative f --stage placed"
 
 flow-f: $(F_DESIGN)
 	$(F_MAKE) final

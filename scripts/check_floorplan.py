@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -11,22 +12,50 @@ NOTCH_Y = 0.55                     # share of the height where the notch starts
 START_UTILIZATION = (0.50, 0.54)   # cells and macros over the core of the L, at the floorplan
 PLACED_UTILIZATION = 0.70          # most after scan, port buffers and repair
 HALO = 20.0                        # least space between a macro and a standard cell, um
-CHANNEL = (80.0, 120.0)            # pin edge to pin edge in a facing pair, um
+MARGIN = 7.56                      # die edge to core, um
+SITE_WIDTH = 0.48
 GRID = 0.005                       # manufacturing grid, um
-# The east stack's traffic to the inside corner passes between the column enable bank and the stack on
-# Metal4, which at the router's adjusted capacity needs about 310 um for the 550 nets measured there, plus
-# both halos. A wider way takes the bank's read data further from the merge stage, and at 400 um global
-# routing was already worse again.
-ENABLE_WAY = (330.0, 380.0)        # column enable bank's east edge to the east stack, um
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 CORE_CHAINS = 8
-WINDOW_BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 ENABLE_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SOUTH_PORTS = re.compile(r"^(ring_|clk_|rst_|scan_|test_mode)")
 SPARE_REACH = 100.0                # most from a register's centre to the nearest spare group, um
 SPARE = re.compile(r"^(spare_g\d+)_")
 REGISTER = re.compile(r"^sg13g2_s?df")
+
+# The east stack's traffic to the inside corner passes between the column enable bank and the stack on
+# Metal4, which at the router's adjusted capacity needs about 310 um for the 550 nets measured there, plus
+# both halos. A wider way takes the bank's read data further from the merge stage, and at 400 um global
+# routing was already worse again.
+EAST_TRAFFIC = 527 + 23            # nets
+METAL4_PITCH = 0.48
+METAL4_ADJUSTMENT = 0.15
+DERIVED_WAY = EAST_TRAFFIC * METAL4_PITCH / (1.0 - METAL4_ADJUSTMENT) + 2 * HALO
+
+# DERIVATIVES
+# A and its steppings hold one 512x64 macro a bank, with channels and the way judged by range. F splits
+# each bank into two 256x64 halves facing a channel of their own, and its outline script derives the
+# channel, the way and the width, so F is held to the derived figures.
+DERIVATIVES = {
+    "a": {
+        "window_bank": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+        "halves": 1,
+        "channel": (80.0, 120.0),  # pin edge to pin edge in a facing pair, um
+        "way": (330.0, 380.0),     # column enable bank's east edge to the east stack, um
+        "die_box": None,
+    },
+    "f": {
+        "window_bank": "RM_IHPSG13_1P_256x64_c2_bm_bist",
+        "halves": 2,
+        "channel": None,           # CHANNEL_UM, as the outline script takes it
+        "way": None,               # DERIVED_WAY, or wider where the core's notch edge binds
+        "die_box": 5300000.0,      # most for the die's bounding box, um2
+    },
+}
+DERIVATIVE = DERIVATIVES["a"]
+WINDOW_BANK = DERIVATIVE["window_bank"]
+HALF = re.compile(r"gen_bank\[(\d+)\]\..*u_(lower|upper)$")
 
 failures = []
 counts = {}
@@ -179,7 +208,17 @@ def check(design, sizes, directions, stage, flow_folder):
                if not design["components"][name][0].startswith(("sg13g2_fill", "sg13g2_decap"))) + unplaced_area[0]
     utilization = used / core_area
     print(f"utilization of the L {100 * utilization:.1f}% ({used:.0f} of {core_area:.0f} um2), die {width:.1f} x {height:.1f} um")
-    if stage == "floorplan" and not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
+    floor_binds = False
+    if DERIVATIVE["halves"] == 2:
+        floor = 2 * MARGIN + sizes.get(ENABLE_BANK, (0.0, 0.0))[0] + DERIVED_WAY + sizes.get(WINDOW_BANK, (0.0, 0.0))[0]
+        floor_binds = width <= math.ceil(floor / 10.0) * 10.0 + 0.01
+        print(f"floor on W {floor:.1f} um ({'binds' if floor_binds else 'does not bind'}), "
+              f"die bounding box {width * height:.0f} um2")
+    if DERIVATIVE["die_box"] and width * height > DERIVATIVE["die_box"]:
+        fail(f"die bounding box {width * height:.0f} um2 is over {DERIVATIVE['die_box']:.0f} um2")
+    if stage == "floorplan" and floor_binds and utilization < START_UTILIZATION[0]:
+        print(f"starting utilization {100 * utilization:.1f}% is set by the floor on W, not the {START_UTILIZATION} band")
+    elif stage == "floorplan" and not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
         fail(f"starting utilization {100 * utilization:.1f}% is outside {START_UTILIZATION}")
     if stage != "floorplan" and utilization > PLACED_UTILIZATION:
         fail(f"utilization {100 * utilization:.1f}% is over {100 * PLACED_UTILIZATION:.0f}%")
@@ -196,8 +235,9 @@ def check(design, sizes, directions, stage, flow_folder):
             fail(f"supply shape on {layer} at {box} lies in the notch")
 
     # Macros: inside, on the grid, apart, and keep-outs
-    if sum(1 for master, _ in macros.values() if master == WINDOW_BANK) != 8 or ENABLE_BANK not in [m for m, _ in macros.values()]:
-        fail("expected eight window banks and one column enable bank")
+    halves = DERIVATIVE["halves"]
+    if sum(1 for master, _ in macros.values() if master == WINDOW_BANK) != 8 * halves or ENABLE_BANK not in [m for m, _ in macros.values()]:
+        fail("expected eight window banks and one column enable bank" + (", each bank in two halves" if halves == 2 else ""))
     for name in macros:
         box = boxes[name]
         if not all(on_grid(value) for value in box[:2]):
@@ -220,10 +260,14 @@ def check(design, sizes, directions, stage, flow_folder):
                 break
 
     # Facing pairs: pins on the bottom edge in N, so N above a channel and MX (FS) below it
+    channel, enable_way = DERIVATIVE["channel"], DERIVATIVE["way"]
+    if channel is None:
+        derived = float(os.environ.get("CHANNEL_UM", "80"))
+        channel = (derived - 0.01, derived + 0.01)
     banks = {name: boxes[name] for name, (master, _) in macros.items() if master == WINDOW_BANK}
     west = [name for name, box in banks.items() if box[2] < notch_x]
     east = [name for name, box in banks.items() if box[0] > notch_x - 1.0 and box[2] > notch_x]
-    if len(west) != 4 or len(east) != 4:
+    if len(west) != 4 * halves or len(east) != 4 * halves:
         fail(f"window banks are not four in each leg: west {len(west)}, east {len(east)}")
     for name, box in banks.items():
         orient = macros[name][1]
@@ -234,11 +278,11 @@ def check(design, sizes, directions, stage, flow_folder):
         partners = [other for other, other_box in banks.items() if other != name
                     and abs(other_box[0] - box[0]) < 1.0
                     and macros[other][1] == ("FS" if orient == "N" else "N")
-                    and CHANNEL[0] <= (edge - other_box[3] if orient == "N" else other_box[1] - edge) <= CHANNEL[1]]
+                    and channel[0] <= (edge - other_box[3] if orient == "N" else other_box[1] - edge) <= channel[1]]
         if len(partners) != 1:
             fail(f"{name} ({orient}) has no bank facing its pin edge across a channel")
             continue
-        low, high = (box[1] - CHANNEL[1], box[1]) if orient == "N" else (box[3], box[3] + CHANNEL[1])
+        low, high = (box[1] - channel[1], box[1]) if orient == "N" else (box[3], box[3] + channel[1])
         if name in west:
             lane = (box[2], low + 1.0, notch_x, high - 1.0)
         else:
@@ -248,6 +292,12 @@ def check(design, sizes, directions, stage, flow_folder):
                 fail(f"the channel of {name} is closed toward the inside corner by {other}")
     west_bottom = min((banks[name][1] for name in west), default=height)
     east_left = min((banks[name][0] for name in east), default=width)
+    if halves == 2:
+        check_halves(macros, banks, west, east, (core_left, core_bottom, core_right, core_top), channel)
+        # The outline script moves the column enable bank west until the way is derived width, or to the
+        # core's notch edge, and snaps it down to a site.
+        start = east_left - min(core_notch_x, east_left - DERIVED_WAY)
+        enable_way = (start - 0.01, start + SITE_WIDTH + 0.01)
     for name, (master, orient) in macros.items():
         if master == ENABLE_BANK:
             box = boxes[name]
@@ -256,9 +306,11 @@ def check(design, sizes, directions, stage, flow_folder):
             if box[3] > notch_y or notch_y - box[3] > 400.0 or box[2] > notch_x:
                 fail(f"{name} is not in the lower leg below the inside corner")
             way = east_left - box[2]
-            if not ENABLE_WAY[0] <= way <= ENABLE_WAY[1]:
-                fail(f"{name} leaves {way:.1f} um to the east stack, not {ENABLE_WAY[0]:.0f} to {ENABLE_WAY[1]:.0f} um")
-            if not CHANNEL[0] <= west_bottom - box[3] <= CHANNEL[1]:
+            if halves == 2:
+                print(f"way past {name} {way:.2f} um, derived {DERIVED_WAY:.2f} um")
+            if not enable_way[0] <= way <= enable_way[1]:
+                fail(f"{name} leaves {way:.1f} um to the east stack, not {enable_way[0]:.0f} to {enable_way[1]:.0f} um")
+            if not channel[0] <= west_bottom - box[3] <= channel[1]:
                 fail(f"{name} is {west_bottom - box[3]:.1f} um below the west stack, not a channel")
 
     # Pin sides and layers
@@ -302,6 +354,58 @@ def check(design, sizes, directions, stage, flow_folder):
         check_scan(design, directions)
     if stage == "final":
         check_spare_reach(design, boxes)
+
+
+# Each bank's own two halves: upper N above its channel, lower MX below, one over the other, with the
+# pairs stacked back to back two halos apart, even banks west from the top and odd banks east.
+def check_halves(macros, banks, west, east, core, channel):
+    pairs = {}
+    for name in banks:
+        match = HALF.search(name)
+        if not match:
+            fail(f"{name} is not named as a bank's lower or upper half")
+            continue
+        pairs.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    if sorted(pairs) != list(range(8)) or any(len(pair) != 2 for pair in pairs.values()):
+        fail(f"window halves do not make banks 0 to 7 of two halves each: {sorted(pairs)}")
+        return
+    stacks = {"west": [], "east": []}
+    for number, pair in sorted(pairs.items()):
+        upper, lower = banks[pair["upper"]], banks[pair["lower"]]
+        if macros[pair["upper"]][1] != "N":
+            fail(f"bank {number}: upper half has orientation {macros[pair['upper']][1]}, not R0 (N)")
+        if macros[pair["lower"]][1] != "FS":
+            fail(f"bank {number}: lower half has orientation {macros[pair['lower']][1]}, not MX")
+        gap = upper[1] - lower[3]
+        if abs(upper[0] - lower[0]) > 0.01 or gap < 0:
+            fail(f"bank {number}: upper half at ({upper[0]:.2f}, {upper[1]:.2f}) is not over its lower half "
+                 f"at ({lower[0]:.2f}, {lower[1]:.2f})", "halves apart")
+            continue
+        print(f"bank {number}: halves at x {lower[0]:.2f}, channel y {lower[3]:.2f} to {upper[1]:.2f} ({gap:.2f} um)")
+        if not channel[0] <= gap <= channel[1]:
+            fail(f"bank {number}: its halves face each other across {gap:.2f} um, not one channel of "
+                 f"{(channel[0] + channel[1]) / 2:.2f} um", "halves apart")
+        side = "west" if pair["upper"] in west and pair["lower"] in west else "east" if pair["upper"] in east and pair["lower"] in east else None
+        if side != ("west" if number % 2 == 0 else "east"):
+            fail(f"bank {number} is not in the {'west' if number % 2 == 0 else 'east'} stack")
+            continue
+        stacks[side].append((upper[3], lower[1], number))
+    for side, wanted, edge in (("west", [0, 2, 4, 6], core[0]), ("east", [1, 3, 5, 7], core[2])):
+        stack = sorted(stacks[side], reverse=True)
+        order = [number for _, _, number in stack]
+        if order != wanted:
+            fail(f"{side} stack holds banks {order} from the top, not {wanted}")
+        for (_, bottom, upper_number), (top, _, lower_number) in zip(stack, stack[1:]):
+            if abs(bottom - top - 2 * HALO) > 0.01:
+                fail(f"banks {upper_number} and {lower_number} meet {bottom - top:.2f} um apart, not two halos")
+        # Macro placement snaps the stacks 0.42 um east of the core's site edge, so a micron is allowed.
+        x = [banks[pairs[number]["lower"]][0 if side == "west" else 2] for number in order]
+        if any(abs(value - edge) > 1.0 for value in x):
+            fail(f"the {side} stack does not stand on the core's {side} edge at {edge:.2f} um")
+    if stacks["west"] and abs(max(top for top, _, _ in stacks["west"]) - core[3]) > 1.0:
+        fail("the west stack does not start at the core's top edge")
+    if stacks["east"] and abs(min(bottom for _, bottom, _ in stacks["east"]) - core[1]) > 1.0:
+        fail("the east stack does not start at the core's bottom edge")
 
 
 def connectivity(design, directions):
@@ -456,7 +560,11 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "global", "placed", "final"], default="placed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--derivative", choices=sorted(DERIVATIVES), default="a")
     arguments = parser.parse_args()
+    global DERIVATIVE, WINDOW_BANK
+    DERIVATIVE = DERIVATIVES[arguments.derivative]
+    WINDOW_BANK = DERIVATIVE["window_bank"]
     lefs = arguments.lef
     if not lefs:
         views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
