@@ -42,4 +42,36 @@ check-floorplan-f-bad:
 	$(call bad_floorplan_f,flipped,--flip 3,bank 3: upper half has orientation FS)
 	$(call bad_floorplan_f,traded,--swap 2 4,bank 4: its halves face each other across)
 
+# PROJECT CHECKS ON F
+# The project's own checks on F's build, with F's RTL, memories, constraints and limits. Every check
+# runs and reports, and the target fails if any of them failed.
+F_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_FLOW=$(F_BUILD) CHECKS=$(F_CHECKS) CHECK_DESIGN=$(F_DESIGN) \
+	CHECK_MEMORIES="$(F_MEMORIES)" CLOCK_SDC=constraints/f/func_150.sdc CLOCK_MEMORY_TAPS=17 \
+	FLOORPLAN_OPTIONS="--derivative f" RULED_REFERENCE=$(F_BUILD)/6_cts.rules RULED_LAYOUTS=$(F_BUILD)/9_final.def \
+	RULED_BAD_DEF=$(F_BUILD)/9_final.def CONGESTION_OPTIONS="--window 256x64 --window-macros 16" \
+	KIND_SDC=constraints/f/func_150.sdc KIND_PERIOD=6.667
+
+F_CHECK_LIST = xprop scan-flush hold-share clock-report reset-report spare-reach ruled-list congestion timing-by-kind cell-area
+F_SELFTEST_LIST = xprop-broken scan-flush-cut clock-report-bad reset-report-bad spare-reach-bad spare-scan-rule-bad \
+	ruled-list-bad recovery-check-bad
+
+.PHONY: checks-f checks-f-selftest clock-taps-f-bad
+checks-f: $(F_DESIGN)
+	@test -f $(F_BUILD)/9_final.def || { echo "checks-f: FAIL, no final layout $(F_BUILD)/9_final.def"; exit 1; }
+	@$(F_CHECK_MAKE) -k $(F_CHECK_LIST)
+
+checks-f-selftest: $(F_DESIGN)
+	@$(F_CHECK_MAKE) -k $(F_SELFTEST_LIST) check-floorplan-f-bad clock-taps-f-bad
+
+# F's clock report asked for one memory tap more than the layout has.
+clock-taps-f-bad:
+	@if $(F_CHECK_MAKE) clock-report CHECKS=$(F_CHECKS)/clock_taps_bad CLOCK_CORNERS=typ CLOCK_MEMORY_TAPS=18 \
+			> $(F_CHECKS)/clock_taps_bad.log 2>&1; then \
+		echo "clock-taps-f-bad: FAIL, the report passed 17 taps against 18"; exit 1; \
+	elif grep -q 'memory clock taps, not 18' $(F_CHECKS)/clock_taps_bad.log; then \
+		echo "clock-taps-f-bad: PASS, $$(grep -m1 -o '[0-9]* memory clock taps, not 18' $(F_CHECKS)/clock_taps_bad.log)"; \
+	else \
+		echo "clock-taps-f-bad: FAIL, the report failed for another reason (log $(F_CHECKS)/clock_taps_bad.log)"; exit 1; \
+	fi
+
 .DEFAULT_GOAL := $(goal_before_checks_f)

@@ -6,10 +6,12 @@ goal_before_checks := $(.DEFAULT_GOAL)
 CHECKS = build/checks
 CHECK_FLOW ?= build/flow
 CHECK_THREADS = 4
-CHECK_MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CHECK_MEMORIES ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 CHECK_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LEF = $(CHECK_VIEWS)/lef/sg13g2_stdcell.lef $(foreach memory,$(CHECK_MEMORIES),$(CHECK_VIEWS)/lef/$(memory).lef)
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DESIGN ?= design.json
+CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
+FLOORPLAN_OPTIONS ?=
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -23,6 +25,7 @@ HOLD_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.def $(CHECK_FLOW)/8_rou
 CLOCK_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/9_final.def $(CHECK_FLOW)/6_cts.def $(CHECK_FLOW)/5_place.def))
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_CORNERS ?= slow typ fast
+CLOCK_MEMORY_TAPS ?=
 FINAL_SPEF = $(if $(filter %/9_final.def,$(CLOCK_DEF)),$(CHECK_FLOW)/9_final$(1).spef)
 CLOCK_SPEF_slow ?= $(call FINAL_SPEF,_slow)
 CLOCK_SPEF_typ ?= $(call FINAL_SPEF,)
@@ -124,6 +127,7 @@ clock-report:
 	for corner in $(CLOCK_CORNERS); do \
 		case $$corner in slow) spef="$(CLOCK_SPEF_slow)";; typ) spef="$(CLOCK_SPEF_typ)";; fast) spef="$(CLOCK_SPEF_fast)";; esac; \
 		CORNER=$$corner DEF=$(CLOCK_DEF) SDC=$(CLOCK_SDC) SPEF=$$spef REPORT=$(CHECKS)/clock/$$corner.rpt \
+			MEMORIES="$(CHECK_MEMORIES)" MEMORY_TAPS=$(CLOCK_MEMORY_TAPS) \
 			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
 			> $(CHECKS)/clock/$$corner.log 2>&1 || \
 			{ grep -m1 'clock-report: FAIL' $(CHECKS)/clock/$$corner.log || \
@@ -153,7 +157,7 @@ reset-report:
 	@test -n "$(RESET_DEF)" || { echo "reset-report: FAIL, no layout to report"; exit 1; }
 	@for corner in slow fast; do \
 		case $$corner in slow) spef="$(RESET_SPEF_slow)";; fast) spef="$(RESET_SPEF_fast)";; esac; \
-		CORNER=$$corner DEF=$(RESET_DEF) SDC=$(CLOCK_SDC) SPEF=$$spef REPORT=$(CHECKS)/reset/$$corner.rpt \
+		CORNER=$$corner DEF=$(RESET_DEF) SDC=$(CLOCK_SDC) SPEF=$$spef REPORT=$(CHECKS)/reset/$$corner.rpt MEMORIES="$(CHECK_MEMORIES)" \
 			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/reset_report.tcl \
 			> $(CHECKS)/reset/$$corner.log 2>&1 || \
 			{ grep -m1 'reset-report: FAIL' $(CHECKS)/reset/$$corner.log || \
@@ -177,7 +181,8 @@ reset-report-bad:
 SPARE_DEF ?= $(CHECK_FLOW)/9_final.def
 spare-reach:
 	@test -f $(SPARE_DEF) || { echo "spare-reach: FAIL, no final layout $(SPARE_DEF)"; exit 1; }
-	@python3 scripts/check_floorplan.py --stage final $(SPARE_DEF) > $(CHECKS)/spare_reach.log 2>&1; status=$$?; \
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_floorplan.py $(FLOORPLAN_OPTIONS) --stage final $(SPARE_DEF) > $(CHECKS)/spare_reach.log 2>&1; status=$$?; \
 	grep -E '^(spare groups|FAIL)' $(CHECKS)/spare_reach.log; \
 	if [ $$status -eq 0 ]; then echo "spare-reach: PASS, $(SPARE_DEF)"; \
 	else echo "spare-reach: FAIL, floorplan check on $(SPARE_DEF) (log $(CHECKS)/spare_reach.log)"; exit 1; fi
@@ -187,7 +192,7 @@ define bad_floorplan
 	@mkdir -p $(CHECKS)/$(1)
 	@test -f $(SPARE_DEF) || { echo "$(1): FAIL, no final layout $(SPARE_DEF)"; exit 1; }
 	@sed -E $(2) $(SPARE_DEF) > $(CHECKS)/$(1)/bad.def
-	@if python3 scripts/check_floorplan.py --stage final $(CHECKS)/$(1)/bad.def > $(CHECKS)/$(1)/check.log 2>&1; then \
+	@if python3 scripts/check_floorplan.py $(FLOORPLAN_OPTIONS) --stage final $(CHECKS)/$(1)/bad.def > $(CHECKS)/$(1)/check.log 2>&1; then \
 		echo "$(1): FAIL, the floorplan check passed the edited layout"; exit 1; \
 	elif grep -q '$(3)' $(CHECKS)/$(1)/check.log; then \
 		echo "$(1): PASS, the check failed: $$(grep -m1 '$(3)' $(CHECKS)/$(1)/check.log)"; \
@@ -332,11 +337,12 @@ ruled-list:
 	else cat $(CHECKS)/ruled_list.log; echo "ruled-list: FAIL (log $(CHECKS)/ruled_list.log)"; exit 1; fi
 
 # A copy of the A layout with the rule taken off its first ruled clock net
+RULED_BAD_DEF ?= build/flow/9_final.def
 ruled-list-bad:
 	@mkdir -p $(CHECKS)/ruled_bad
-	@test -f build/flow/9_final.def || { echo "ruled-list-bad: FAIL, no final layout build/flow/9_final.def"; exit 1; }
+	@test -f $(RULED_BAD_DEF) || { echo "ruled-list-bad: FAIL, no final layout $(RULED_BAD_DEF)"; exit 1; }
 	@awk '!done && /NONDEFAULTRULE clock_rule/ { sub(/ \+ NONDEFAULTRULE clock_rule/, ""); done = 1 } { print }' \
-		build/flow/9_final.def > $(CHECKS)/ruled_bad/bad.def
+		$(RULED_BAD_DEF) > $(CHECKS)/ruled_bad/bad.def
 	@if python3 scripts/ruled_nets.py $(RULED_REFERENCE) $(CHECKS)/ruled_bad/bad.def > $(CHECKS)/ruled_bad/check.log 2>&1; then \
 		echo "ruled-list-bad: FAIL, the check passed a layout with one rule removed"; exit 1; \
 	elif grep -q 'lost or changed their rule' $(CHECKS)/ruled_bad/check.log; then \
@@ -345,11 +351,13 @@ ruled-list-bad:
 
 # CONGESTION BY REGION
 # Global-route demand at the bank channel mouths, the inside corner and past the column enable bank.
+CONGESTION_OPTIONS ?=
 congestion:
 	@test -f $(CHECK_FLOW)/7_groute.guide || { echo "congestion: FAIL, no guides $(CHECK_FLOW)/7_groute.guide"; exit 1; }
 	@mkdir -p $(CHECKS)
 	@python3 scripts/region_congestion.py $(CHECK_FLOW)/7_groute.def $(CHECK_FLOW)/7_groute.guide \
-		--rules $(CHECK_FLOW)/6_cts.rules | tee $(CHECKS)/congestion.rpt
+		--rules $(CHECK_FLOW)/6_cts.rules $(CONGESTION_OPTIONS) > $(CHECKS)/congestion.rpt; status=$$?; \
+		cat $(CHECKS)/congestion.rpt; exit $$status
 
 # CROSSTALK ESTIMATE
 # The base flow's last stage, the B stepping's ECO and the metal ECO must each stop on two copies of
@@ -418,7 +426,7 @@ gate-share:
 recovery-check-bad:
 	@test -f $(CHECK_FLOW)/9_final.odb || { echo "recovery-check-bad: FAIL, no final layout $(CHECK_FLOW)/9_final.odb"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@if RESULTS=$(CHECK_FLOW) SDC=constraints/func.sdc RECOVERY_KEPT_NS=100 \
+	@if RESULTS=$(CHECK_FLOW) SDC=$(CLOCK_SDC) MEMORIES="$(CHECK_MEMORIES)" RECOVERY_KEPT_NS=100 \
 			$(call layout,flow/recovery_check.tcl,$(CHECKS)/recovery_check_bad.log); then \
 		echo "recovery-check-bad: FAIL, the check passed cells with under 100 ns of slack"; exit 1; \
 	elif grep -q 'recovery-check: .* keeps' $(CHECKS)/recovery_check_bad.log; then \
@@ -433,9 +441,10 @@ recovery-check-bad:
 KIND_DEF ?= $(CHECK_FLOW)/9_final.def
 KIND_SPEF ?= $(CHECK_FLOW)/9_final_slow.spef
 KIND_PERIOD ?= 7.143
+KIND_SDC ?= constraints/func.sdc
 timing-by-kind:
 	@rm -rf $(CHECKS)/kinds && mkdir -p $(CHECKS)/kinds
-	@DEF=$(KIND_DEF) SPEF=$(KIND_SPEF) SDC=constraints/func.sdc CORE_PERIOD_NS=$(KIND_PERIOD) LIMIT_NS=8 \
+	@DEF=$(KIND_DEF) SPEF=$(KIND_SPEF) SDC=$(KIND_SDC) CORE_PERIOD_NS=$(KIND_PERIOD) LIMIT_NS=8 MEMORIES="$(CHECK_MEMORIES)" \
 		REPORT=$(CHECKS)/kinds/slow.rpt PATHS=$(CHECKS)/kinds/paths.rpt \
 		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/timing_by_kind.tcl > $(CHECKS)/kinds/slow.log 2>&1 || \
 		{ grep -m1 'timing-by-kind: FAIL' $(CHECKS)/kinds/slow.log || \

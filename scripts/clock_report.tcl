@@ -11,6 +11,7 @@ foreach name {CORNER DEF SDC REPORT} {
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(MEMORIES)] && $::env(MEMORIES) ne ""} { set memories $::env(MEMORIES) }
 
 # VIEWS
 # The memories have no -40 C view, so their -55 C one stands in at the fast corner.
@@ -120,8 +121,10 @@ proc register_drivers {net} {
     }
     return $found
 }
+set taps 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $memories} continue
+    incr taps
     set drivers {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -153,6 +156,10 @@ if {[info exists core_mean]} {
         lappend misses [format "clk_core skew %.3f ns over 15%% of the insertion delay %.3f ns" $core_skew $core_mean]
     }
     if {$core_mean > 1.79} { lappend misses [format "clk_core insertion delay %.3f ns over 1.79 ns" $core_mean] }
+}
+
+if {[info exists ::env(MEMORY_TAPS)] && $::env(MEMORY_TAPS) ne "" && $taps != $::env(MEMORY_TAPS)} {
+    lappend misses "$taps memory clock taps, not $::env(MEMORY_TAPS)"
 }
 
 set report [open $::env(REPORT) w]

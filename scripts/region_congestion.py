@@ -42,18 +42,19 @@ def read_def(path, sizes):
     return die, macros
 
 
-def regions(die, macros):
-    banks = sorted((box for box in macros.values() if '512x64' in box[0]), key=lambda box: (box[1], box[2]))
+def regions(die, macros, window='512x64', count=8):
+    banks = sorted((box for box in macros.values() if window in box[0]), key=lambda box: (box[1], box[2]))
     enables = [box for box in macros.values() if '64x64' in box[0]]
-    if len(banks) != 8 or len(enables) != 1:
-        raise SystemExit(f'found {len(banks)} banks and {len(enables)} column enable banks, not 8 and 1')
+    if len(banks) != count or len(enables) != 1:
+        raise SystemExit(f'found {len(banks)} {window} macros and {len(enables)} column enable banks, not {count} and 1')
     width = max(x for x, _ in die)
     west = sorted((box for box in banks if box[1] < width / 2), key=lambda box: box[2])
     east = sorted((box for box in banks if box[1] >= width / 2), key=lambda box: box[2])
     found = []
     for side, stack in (('west', west), ('east', east)):
         for lower, upper in zip(stack, stack[1:]):
-            if upper[2] - lower[4] < 80:
+            # An 80 um channel between places on the database grid can read a hair short in floating point.
+            if upper[2] - lower[4] < 80 - 0.01:
                 continue
             x = lower[3] if side == 'west' else lower[1] - MOUTH_DEPTH
             found.append((f'{side} channel mouth y {lower[4]:.0f}-{upper[2]:.0f}', x, lower[4], x + MOUTH_DEPTH, upper[2]))
@@ -103,11 +104,13 @@ def main():
     parser.add_argument('guides')
     parser.add_argument('--rules', help='file of "net rule" lines')
     parser.add_argument('--congestion', help="the global router's congestion report")
+    parser.add_argument('--window', default='512x64', help='size in the window macros\' name')
+    parser.add_argument('--window-macros', type=int, default=8)
     parser.add_argument('--lef-folder', default=os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms/ihp-sg13g2/lef'))
     args = parser.parse_args()
 
     die, macros = read_def(args.def_file, macro_sizes(args.lef_folder))
-    boxes = regions(die, macros)
+    boxes = regions(die, macros, args.window, args.window_macros)
     rules = {}
     if args.rules:
         for line in open(args.rules):

@@ -11,6 +11,7 @@ foreach name {CORNER DEF SDC REPORT} {
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(MEMORIES)] && $::env(MEMORIES) ne ""} { set memories $::env(MEMORIES) }
 
 # VIEWS
 # The memories have no -40 C view, so their -55 C one stands in at the fast corner.

@@ -16,6 +16,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set limit [expr {[info exists ::env(LIMIT_NS)] ? $::env(LIMIT_NS) : 2.0}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[info exists ::env(MEMORIES)] && $::env(MEMORIES) ne ""} { set memories $::env(MEMORIES) }
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
@@ -49,13 +50,13 @@ if {abs($period - $::env(CORE_PERIOD_NS)) > 1e-4} { fail "clk_core period $perio
 proc kind {role start end} {
     if {[string match "*gating*" $role] || [string match "*/GATE" $end]} { return "clock gating check" }
     if {$role eq "recovery"} { return "reset recovery" }
-    if {[regexp {^u_window\.gen_bank\\?\[(\d)\\?\]\.u_bank\.u_sram\.u_macro/} $start -> bank]} { return "window read, bank $bank" }
+    if {[regexp {^u_window\.gen_bank\\?\[(\d)\\?\]\.u_bank\.u_sram\.u_(macro|lower|upper)/} $start -> bank]} { return "window read, bank $bank" }
     if {[string match "u_column_enables.u_sram.u_macro/*" $start]} { return "column enable read" }
     if {[string match "ras_*" $start] || [string match "ras_*" $end]} { return "raster port" }
     if {[string match "fmt_*" $start] || [string match "fmt_*" $end]} { return "formatter port" }
     if {[string match "ring_*" $start] || [string match "ring_*" $end]} { return "ring port" }
     if {[regexp {^(scan_|test_mode|rst_)} $start] || [string match "scan_out*" $end]} { return "test and reset port" }
-    if {[regexp {u_sram\.u_macro/} $end]} { return "SRAM input" }
+    if {[regexp {u_sram\.u_(macro|lower|upper)/} $end]} { return "SRAM input" }
     if {[regexp {^u_row_generator\.(next_position|gen_working|row_blank)} $end]} { return "one-cycle loop" }
     if {[string match "u_aligner.*" $end]} { return "aligner stage" }
     return "other register path"
