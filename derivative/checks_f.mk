@@ -127,7 +127,7 @@ check-floorplan-f:
 define bad_floorplan_f
 	@mkdir -p $(F_CHECKS)/floorplan_bad
 	@test -f $(F_BUILD)/1_floorplan.def || { echo "check-floorplan-f-bad: FAIL, no layout $(F_BUILD)/1_floorplan.def"; exit 1; }
-	@python3 tests/floorplan_f_bad.py $(2) $(F_BUILD)/1_floorplan.def > $(F_CHECKS)/floorplan_bad/$(1).def || \
+	@python3 derivative/floorplan_bad.py $(2) $(F_BUILD)/1_floorplan.def > $(F_CHECKS)/floorplan_bad/$(1).def || \
 		{ echo "check-floorplan-f-bad: FAIL, no $(1) copy"; exit 1; }
 	@if $(F_FLOORPLAN_CHECK) --stage floorplan $(F_CHECKS)/floorplan_bad/$(1).def > $(F_CHECKS)/floorplan_bad/$(1).log 2>&1; then \
 		echo "check-floorplan-f-bad: FAIL, the check passed the $(1) copy"; exit 1; \
