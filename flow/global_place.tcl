@@ -17,7 +17,9 @@ repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 source [file dirname [info script]]/spares.tcl
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density 0.6
+set density 0.6
+if {[info exists ::env(PLACEMENT_DENSITY)]} { set density $::env(PLACEMENT_DENSITY) }
+global_placement -timing_driven -density $density
 source [file dirname [info script]]/reset_tree.tcl
 
 # SCAN STITCHING
@@ -26,7 +28,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # PORT BUFFERS AND SECOND PLACEMENT
 buffer_ports
 hold_port_nets
-global_placement -incremental -timing_driven -density 0.6
+global_placement -incremental -timing_driven -density $density
 source [file dirname [info script]]/reset_place.tcl
 
 # Ties are shared once the loads are where the second placement put them, and detailed placement

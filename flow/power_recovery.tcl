@@ -17,6 +17,7 @@ if {[info exists ::env(RECOVERY_KEPT_NS)]} { set recovery_slack $::env(RECOVERY_
 # The B stepping's 0.8 ns less its ECO's 20% margin, less 0.12 ns for the estimates, so that the ECO
 # has nothing of this to size back. Pins already over it may not get worse.
 set recovery_slew 0.52
+if {[info exists ::env(RECOVERY_SLEW_NS)]} { set recovery_slew $::env(RECOVERY_SLEW_NS) }
 proc pins_over {bound} {
     set pins {}
     foreach pin [get_pins *] {
