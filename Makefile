@@ -23,6 +23,8 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 EQUIV_JOB ?= tools/equiv.yaml
 HANDOFF_MODES ?= func_140 func shift
 HANDOFF_CONSTRAINTS ?= constraints
+# Files that a derivative's layout settings come from, which every layout stage's stamp then counts
+LAYOUT_INPUTS ?=
 MEMORIES ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LAYOUT_ENV = RESULTS=$(BUILD) SDC=$(FUNC_SDC) MEMORIES="$(MEMORIES)" $(LAYOUT_SETTINGS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -59,59 +61,59 @@ $(BUILD)/synth/synth.v: $(STAMPS)/synth
 
 # FLOORPLAN, SCAN SWAP AND GRID
 $(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl $(FLOORPLAN_SCRIPT) $(FUNC_SDC))
+	$(call stamp,$< flow/setup.tcl $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPT) $(FUNC_SDC))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/synth.v $(call layout,$(FLOORPLAN_SCRIPT),$(BUILD)/1_floorplan.log)
 
 $(STAMPS)/scan: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.def flow/setup.tcl flow/scan_replace.tcl)
+	$(call stamp,$(BUILD)/1_floorplan.def flow/setup.tcl $(LAYOUT_INPUTS) flow/scan_replace.tcl)
 
 $(BUILD)/2_scan.odb: $(STAMPS)/scan
 	$(LAYOUT_ENV) $(call layout,flow/scan_replace.tcl,$(BUILD)/2_scan.log)
 
 $(STAMPS)/pdn: $(BUILD)/2_scan.odb FORCE
-	$(call stamp,$(BUILD)/2_scan.def flow/setup.tcl flow/pdn.tcl)
+	$(call stamp,$(BUILD)/2_scan.def flow/setup.tcl $(LAYOUT_INPUTS) flow/pdn.tcl)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(LAYOUT_ENV) $(call layout,flow/pdn.tcl,$(BUILD)/3_pdn.log)
 
 # PLACEMENT
 $(STAMPS)/global: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD)/3_pdn.def flow/setup.tcl flow/global_place.tcl flow/bank_registers.tcl flow/spares.tcl flow/reset_tree.tcl \
+	$(call stamp,$(BUILD)/3_pdn.def flow/setup.tcl $(LAYOUT_INPUTS) flow/global_place.tcl flow/bank_registers.tcl flow/spares.tcl flow/reset_tree.tcl \
 		flow/scan_stitch.tcl flow/tie_cells.tcl flow/reset_place.tcl $(FUNC_SDC))
 
 $(BUILD)/4_global.odb: $(STAMPS)/global
 	$(LAYOUT_ENV) $(call layout,flow/global_place.tcl,$(BUILD)/4_global.log)
 
 $(STAMPS)/detail: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def flow/setup.tcl flow/detail_place.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/4_global.def flow/setup.tcl $(LAYOUT_INPUTS) flow/detail_place.tcl $(FUNC_SDC))
 
 $(BUILD)/5_place.odb: $(STAMPS)/detail
 	$(LAYOUT_ENV) $(call layout,flow/detail_place.tcl,$(BUILD)/5_place.log)
 
 # CLOCK TREE AND ROUTING
 $(STAMPS)/cts: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl flow/cts.tcl flow/net_classes.tcl $(FUNC_SDC))
+	$(call stamp,$(BUILD)/5_place.def flow/setup.tcl $(LAYOUT_INPUTS) flow/cts.tcl flow/net_classes.tcl $(FUNC_SDC))
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(BUILD)/6_cts.log)
 
 $(STAMPS)/groute: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl flow/global_route.tcl flow/power_recovery.tcl flow/net_classes.tcl \
+	$(call stamp,$(BUILD)/6_cts.def flow/setup.tcl $(LAYOUT_INPUTS) flow/global_route.tcl flow/power_recovery.tcl flow/net_classes.tcl \
 		flow/report_brief.tcl $(FUNC_SDC))
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute
 	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl,$(BUILD)/7_groute.log)
 
 $(STAMPS)/route: $(BUILD)/7_groute.odb FORCE
-	$(call stamp,$(BUILD)/7_groute.def flow/setup.tcl flow/detail_route.tcl)
+	$(call stamp,$(BUILD)/7_groute.def flow/setup.tcl $(LAYOUT_INPUTS) flow/detail_route.tcl)
 
 $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(LAYOUT_ENV) $(call layout,flow/detail_route.tcl,$(BUILD)/8_route.log)
 
 $(STAMPS)/final: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl flow/final.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl \
+	$(call stamp,$(BUILD)/8_route.def flow/setup.tcl $(LAYOUT_INPUTS) flow/final.tcl flow/crosstalk.tcl flow/crosstalk_check.tcl \
 		flow/net_classes.tcl flow/recovery_check.tcl tools/crosstalk.tcl $(FUNC_SDC))
 
 # The crosstalk estimate stops the flow on a flagged clock or reset net.
@@ -135,7 +137,7 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds
 		--allow-empty '^RM_IHPSG13_1P_BITKIT_' > $(BUILD)/9_final.gds.log 2>&1
 
 $(STAMPS)/handoff: $(BUILD)/9_final.gds FORCE
-	$(call stamp,$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.gds flow/setup.tcl flow/views.tcl flow/spare_list.py \
+	$(call stamp,$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.gds flow/setup.tcl $(LAYOUT_INPUTS) flow/views.tcl flow/spare_list.py \
 		$(FUNC_SDC) $(SHIFT_SDC))
 
 # Each corner's timing view and each mode's constraints come from a session of their own.
@@ -212,14 +214,17 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed, up to the hand-off views of both steppings, then runs
-# the sign-off command and the project's own checks on each final layout, A first. A release judges
-# both with the release bars, under which nothing may be open.
+# Rebuilds every stage whose inputs changed, up to the hand-off views of both steppings, their metal
+# revisions and derivative F, then runs the sign-off command and the project's own checks on each
+# final layout, A first. A release judges A, B, A1 and B1 with the release bars, under which nothing
+# may be open.
 .PHONY: signoff signoff-a release
 SIGNOFF_FLAGS ?=
 
+# Derivative F's cell area stands in signoff/pending, which the release bars do not allow, so F is
+# judged without them: its verdict is OPEN, and F is not signed off.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release F_SIGNOFF_FLAGS=
 
 signoff: signoff-a
 	$(MAKE) --no-print-directory signoff-b
@@ -227,6 +232,7 @@ signoff: signoff-a
 	$(MAKE) --no-print-directory signoff-a1
 	$(MAKE) --no-print-directory signoff-b1
 	$(MAKE) --no-print-directory ruled-list congestion
+	$(MAKE) --no-print-directory signoff-f
 
 signoff-a: views equiv
 	signoff run signoff/exseq_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)

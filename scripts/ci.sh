@@ -60,10 +60,20 @@ step route make final recovery-check-bad THREADS="$CORES"
 step ruled_list make ruled-list ruled-list-bad RULED_LAYOUTS=build/flow/9_final.def
 step crosstalk_bad make crosstalk-bad THREADS="$CORES"
 
+# DERIVATIVE F
+# F's front end by the sign-off command (its own RTL and bench at 6.667 ns), F's flow to its final
+# stage, the floorplan check on F with its bad floorplans, the half-select check on every bench run
+# with the early-loading wrapper and the run without an alternating read, and the equivalence proof.
+step f_front signoff run signoff/exseq_slice_f.toml --only design,bench -j "$CORES" --out "$OUT/f_front"
+step f_flow make flow-f THREADS="$CORES"
+step f_floorplan make check-floorplan-f check-floorplan-f-bad
+step f_half_select make half-select half-select-bad half-select-gap-bad
+step f_equiv make equiv-f THREADS="$CORES"
+
 # EARLY SIGN-OFF
 step early signoff run signoff/exseq_slice.toml --early build/flow/4_global.def -j "$CORES" --out "$OUT/early"
 
-for name in front early; do
+for name in front f_front early; do
     grep -h "^SIGNOFF" "$OUT/$name.log" || true
 done
 echo "$passed passed, $failed failed"
