@@ -981,6 +981,13 @@ Revisions
    * - B1
      - B, metal revision 1
      - holds at 65,535
+   * - F
+     - A1's RTL with each window bank on two 256x64 macros, a layout of
+       its own
+     - holds at 65,535
+
+Release 1.5 adds derivative F, a separate part at 150 MHz, and leaves A,
+B, A1 and B1 as built (see Derivative F).
 
 Release 1.4 adds the 140 MHz grade on a new base layout of both
 steppings, with the same RTL, outline, memories, pins, grid, spares and
@@ -1118,3 +1125,406 @@ the dose counters (16 x PHASES x 12 bits), the window's bank and capture
 registers (8 x 140), the FIFO (12 x 79), the write queue (8 x 66), the 776
 bad flags, the block contexts with their column start table, the pending and
 active row offset masks (2 x 256) and the ring's registers.
+
+Derivative F
+============
+
+Release 1.5 adds derivative F (sign-off level ``exseq_slice_f``), a part of
+its own beside A, B, A1 and B1, which stay as built. F runs ``clk_core`` at
+6.667 ns (150 MHz at slow). The worst path of release 1.4 is the window
+read of bank 7, on which the 512x64 macro's clock to DOUT is 6.42 to
+6.56 ns at slow. F builds each window bank from two 256x64 macros, whose
+clock to DOUT is 5.15 to 5.29 ns, and so gains 1.27 ns on that read, less
+the delay of the read select.
+
+F's RTL is metal revision 1's with one file changed, the window bank's
+memory wrapper. BLANKED_WORDS therefore holds at 65,535 as on A1, and the
+ports, registers, the read pipeline and its 8-edge request latency are
+those of A1, cycle for cycle. The figures of this section come from run
+f-1, F's first layout, unless another run or a commit is named.
+
+Bank memory
+-----------
+
+The wrapper ``exseq_sram_512x64`` keeps its 512x64 ports, so the bank's
+access and capture registers, its clock gate and the window around it are
+unchanged. Inside, the macro ``u_lower`` holds addresses 0 to 255 and
+``u_upper`` holds 256 to 511, both ``RM_IHPSG13_1P_256x64_c2_bm_bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - ``u_lower``
+     - ``u_upper``
+   * - ``A_MEN``
+     - ``enable`` and not ``address[8]``
+     - ``enable`` and ``address[8]``
+   * - ``A_REN``, ``A_WEN``, ``A_DIN``
+     - shared
+     - shared
+   * - ``A_ADDR``
+     - ``address[7:0]``
+     - ``address[7:0]``
+   * - ``A_DOUT``
+     - read data while ``upper_q`` is 0
+     - read data while ``upper_q`` is 1
+
+Only the half that is addressed is enabled, so a read or a write touches
+one macro. Each macro has a clock tap of its own (see Clock below).
+
+The read data passes a two-input select on the half-select register
+``upper_q``. The register loads ``address[8]`` at an edge where the
+wrapper's ``read`` (the bank's ``read_q``) is high, which is the edge at
+which the macros sample the read (edge 3 of the read pipeline). The
+capture registers take the selected data at edge 4, from the half that was
+read. Between reads the register holds its value and each macro holds its
+last read data, so a capture at any later open edge of the bank's gate
+still takes the last read's half, as with the single macro. The select adds
+no pipeline stage.
+
+The register must not load one edge early. Loaded at edge 2 from the
+bank's incoming read and address, beside the bank's address registers, it
+would turn to the next read's half while the previous read is still to be
+captured. Two reads of one bank in consecutive cycles that go to different
+halves would then capture the first read from the other half, whose output
+is stale. Reads of one half, and reads with a free cycle between them, give
+the right data either way, so only the alternating back-to-back case shows
+the fault.
+
+Half-select check
+-----------------
+
+``make half-select`` runs all 12 runs of F's bench at 6.667 ns with a
+monitor bound into the testbench. The monitor counts the back-to-back
+reads of each bank and those that alternate halves, and checks every
+capture against the data of the half that was read. The check fails if a
+run fails, if a capture takes other data, or if no run reads a bank
+back-to-back across its halves. At commit b152a56 every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - back-to-back reads that alternate halves
+   * - workload (27,648 reads, 12,287 back-to-back)
+     - 32
+   * - rows
+     - 264
+   * - wrap
+     - 4,108
+   * - stalls
+     - 14
+   * - dose
+     - 23
+   * - tilt
+     - 33
+   * - contexts
+     - 25
+   * - core_reset
+     - 15
+   * - ring_reset
+     - 8
+   * - ring
+     - 45
+   * - bad_groups
+     - 30
+   * - latency
+     - 0
+
+The latency run never reads a bank back-to-back across its halves, so it
+does not exercise the select on its own. ``make half-select-gap-bad`` runs
+the check on the latency run alone and sees it fail for that reason.
+``make half-select-bad`` builds a wrapper whose select loads one edge early.
+The locked testbench fails it in 11 of the 12 runs, and the monitor fails
+it as well.
+
+Sign-off's coverage of F's RTL (run so_f_function at commit a7fe7fa) is
+100% of lines (779 of 779) and 98.04% of branches (351 of 358), with
+nothing uncovered in the wrapper. Line and branch coverage cannot show
+whether reads alternated, which is why the monitor counts them. Of 30
+mutants, 27 were caught and 2 proved equivalent, and 19 of 20 control
+mutants were caught. Both mutants in the wrapper were caught (by the dose
+run). The survivors, 6, 11, 23 and 97, lie outside the wrapper and are of
+the same kinds as those that survive on A.
+
+Modes and targets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_ring``
+   * - ``func_150``, judged first
+     - 6.667 ns
+     - 50 ns
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+
+F has one layout and no ECO step, because its constraints already carry
+the B stepping's extended-temperature targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - F
+   * - hold uncertainty
+     - 0.06 ns on both clocks, in both modes
+   * - setup uncertainty
+     - 0.25 ns core and shift, 1.0 ns ring
+   * - maximum transition
+     - 0.8 ns
+   * - crossings and asynchronous inputs
+     - ``set_max_delay`` of 6.5 ns
+   * - port budgets, drivers and loads
+     - those of the section Budgets
+   * - setup slack kept by power recovery
+     - 0.33 ns (5% of 6.667 ns)
+
+A frame of 3,072 to 3,136 cycles takes 20.5 to 20.9 us at 150 MHz, a frame
+rate of 47.8 kHz at 3,136 cycles.
+
+Outline
+-------
+
+F keeps A's L, with the notch from 0.6 W and 0.55 H, and A's rule for the
+outline: the east stack with its halos must fit the lower leg, which sets
+H, and W gives 52% starting utilization of the L's core. Each stack holds
+four banks, and each bank is a facing pair of 256x64 macros (784.48 x
+118.78 um) around its own channel. Two halos of 20 um lie at each of the
+three joints where pairs meet back to back. With macro height ``h`` and
+channel width ``c``:
+
+- ``stack = 8 h + 4 c + 6 x 20 um``
+- ``H = ceil((stack + 7.56 + 20) / 0.55 / 10) x 10 um``, with the 7.56 um
+  die margin and one halo
+- ``W`` from 52% starting utilization of the L's core, but at least
+  ``2 x 7.56 + 784.48 + way + 784.48 um``, the column enable bank, the way
+  past it and the east stack across the lower leg
+- ``way = 550 x 0.48 / 0.85 + 2 x 20 = 350.6 um``, for 550 nets on Metal4
+  at the router's adjusted capacity, which puts the floor at 1,934.7 um
+
+The channel holds one bank's registers and read select, so its width
+follows from one bank's cells. A bank has 142 registers (64 write data,
+9 address, 4 control and enable, 64 capture and the half select). As
+``sg13g2_sdfrbpq_1`` scan flops, 16.8 um wide, they take 2,386 um of row,
+and the 64 two-cell read selects about 370 um more, about 2,760 um in all.
+A's 100 um channel holds two banks' 4,771 um of registers in 15 rows of
+784 um (11,760 um), 41% filled. At that fill one bank needs about 6,730 um,
+8.6 rows of 784 um, so the channel takes 9 to 10 whole rows between its two
+halos: 40 + 10 x 3.78 = 77.8 um, rounded to 80 um. At 80 um the channel also
+has room for the bank's ~140 bus nets along it, with about 95 Metal3 tracks
+at the router's 0.5 adjustment and 162 Metal5 tracks at 0.15. Both halves
+face their pins into the channel, as A's facing pairs do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 80 um channels
+     - value
+   * - stack
+     - 1,390.2 um
+   * - die bounding box W x H
+     - 2,000 x 2,580 um (the floor of 1,934.7 um does not bind)
+   * - die bounding box area
+     - 5,160,000 um2 (goal at most 5,300,000 um2)
+   * - notch (northeast)
+     - x from 1,200 um, y from 1,419 um
+   * - die area of the L
+     - 4,231,200 um2
+   * - starting utilization of the L's core
+     - 53.6%, measured by the floorplan check (band 50% to 54%)
+
+The outline script aims at 52%, but its formula for the core area is a
+little larger than the rows that are actually cut, so the floorplan check
+measures 53.6% on the same netlist. The plan's 100 um channels would have
+given a stack of 1,470.2 um and 1,940 x 2,730 um (5,296,200 um2), with the
+floor binding on W.
+
+The macros are placed as on A, even banks in the west stack from the top
+and odd banks in the east stack from the bottom, each upper half R0 above
+its channel and each lower half MX below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack, x
+     - bank
+     - upper half, y
+     - lower half, y
+   * - west, 8.1 to 792.6 um
+     - 0
+     - 2,451.6 um
+     - 2,252.8 um
+   * -
+     - 2
+     - 2,094.1 um
+     - 1,895.3 um
+   * -
+     - 4
+     - 1,736.5 um
+     - 1,537.7 um
+   * -
+     - 6
+     - 1,378.9 um
+     - 1,180.2 um
+   * - east, 1,207.6 to 1,992.1 um
+     - 1
+     - 1,279.0 um
+     - 1,080.2 um
+   * -
+     - 3
+     - 921.5 um
+     - 722.7 um
+   * -
+     - 5
+     - 563.9 um
+     - 365.1 um
+   * -
+     - 7
+     - 206.3 um
+     - 7.56 um
+
+The y values are the macros' lower edges. The column enable bank is MX at
+x 72.4 to 856.9 um and y 1,035.8 to 1,100.2 um, one channel below the west
+stack, and leaves a way of 350.7 um to the east stack.
+
+Pins
+----
+
+The pins follow A's rules. The formatter data runs up the notch's west
+edge from the inside corner on Metal3 at 2.52 um, the first pin 10.08 um
+above the corner, and the other formatter pins run east along the notch's
+south edge on Metal2 at 2.4 um, the first 9.84 um from the corner. The
+raster pins run down the west edge from 40 um below the west stack, and
+ring, clock, reset, scan and ``test_mode`` pins are on the south edge west
+of the east stack. The centres are in the integration notes.
+
+Clock
+-----
+
+F keeps A's clock distribution: the same trunk, the same named levels on
+the clock rule, and memory taps by the same rule, now 17 of them (one for
+each window macro and one for the column enable bank). A trial tree on
+the first placement, the flow's own tree with A's trunk and taps, gave the
+builder's latency 1.50 to 1.56 ns, so no change to the tree was planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, run f-1, sign-off extraction
+     - slow
+     - typical
+     - fast
+   * - mean insertion delay
+     - 1.647 ns
+     - 1.026 ns
+     - 0.672 ns
+   * - skew, share of the insertion delay
+     - 0.134 ns, 8.1%
+     - 0.072 ns, 7.0%
+     - 0.070 ns, 10.4%
+   * - memory tap lead
+     - 0.588 to 0.800 ns, 36% to 49%
+     - 0.365 to 0.487 ns
+     - 0.236 to 0.322 ns
+
+The limits are A's: skew at most 15% of the insertion delay, a mean
+insertion delay of at most 1.79 ns at slow and a lead of 15% to 50%. The
+1.79 ns limit is a quarter of A's faster period. A quarter of F's period is
+1.667 ns, which f-1 meets by 0.02 ns only. The highest lead at slow is 49%,
+close to the 50% limit and well above A's 42%.
+
+Budgets and results
+-------------------
+
+The cell-area goal is at most 880,000 um2 (the plan's sum of 871,800 um2
+and about 1%). The plan started from the B stepping and added the read
+selects, the spares and the longer buses, and finding T2 of the design
+review added the ties of the eight added macros, the eight half-select scan
+flops and the enable split. Run f-1 measures 897,912 um2, over
+the goal by 17,912 um2, so the cell area of F is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - F, run f-1
+     - A, release 1.4 (route-11)
+     - F over A
+   * - tie cells
+     - 10,966 um2 (1,511 cells)
+     - 8,920 um2
+     - 2,046 um2
+   * - hold buffers
+     - 16,068 um2 (1,259 cells)
+     - 15,823 um2
+     - 245 um2
+   * - clock tree
+     - 30,990 um2
+     - 26,512 um2
+     - 4,478 um2
+   * - reset tree
+     - 14,704 um2
+     - 11,883 um2
+     - 2,821 um2
+   * - scan flops
+     - 537,061 um2
+     - 536,553 um2
+     - 508 um2
+   * - spare cells
+     - 24,476 um2 (142 groups)
+     - 19,995 um2 (116 groups)
+     - 4,481 um2
+   * - port buffers
+     - 855 um2
+     - 853 um2
+     - 2 um2
+   * - other cells
+     - 262,792 um2
+     - 224,811 um2
+     - 37,981 um2
+   * - total
+     - 897,912 um2
+     - 845,349 um2
+     - 52,563 um2
+
+A's classes are rounded and sum to 845,350 um2. The scan flops grew by the
+eight half-select registers, as planned. The ties grew by 2,046 um2 against
+the 1,495 um2 that T2 added for the macros' 1,648 tied pins. Most of the
+excess is in the other cells: synthesis gives 31,490 cells and 621,739 um2
+of standard cells against A's 608,742 um2, 12,997 um2 more, and the
+remaining growth of that class comes in the layout. Which repair or which
+wires account for it has not been broken down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run f-1
+     - value
+     - goal or limit
+   * - setup slack at slow, ``func_150``
+     - +0.297 ns
+     - met
+   * - hold slack at fast, 60 ps uncertainty
+     - +0.064 ns
+     - met
+   * - power on the workload at typical, at 6.667 ns
+     - 44.99 mW
+     - at most 46.0 mW
+   * - static IR drop per rail
+     - 0.126%
+     - 3%
+   * - die bounding box
+     - 5,160,000 um2
+     - at most 5,300,000 um2
+   * - placed cells
+     - 47,153
+     -
+   * - cell area
+     - 897,912 um2
+     - at most 880,000 um2, not met
