@@ -17,7 +17,9 @@ for release 1.3 (power and area recovery) was read against the
 requirements and the landed project and gave P1 to P4. The plan for
 release 1.4 (the 140 MHz grade) was read the same way and gave three
 faults, listed in a table of their own at the end as S1 to S3 of that
-review (not the S1 to S4 above). The specification carries every fix, and
+review (not the S1 to S4 above). The plan for release 1.5 (derivative F)
+gave T1 and T2, in the table Release 1.5 plan. The specification carries
+every fix, and
 each row names the bench run or flow run that covers it, or says that none
 does.
 
@@ -455,3 +457,40 @@ Release 1.4 plan
      - the locked bench on the RTL and the netlists; goal
        ``bench_max_request_latency``
 
+Release 1.5 plan
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan put the stack at about 1,420 um and H near 2,640 um, from
+       the cell and macro area over 0.52 and 0.82. A's own rule, with the
+       halos at the joints and the die margin, gives a stack of 1,470 um
+       and H = 2,730 um at 100 um channels, and a bounding box of
+       5,296,200 um2, over the 5,200,000 um2 that the plan meant to lock.
+     - high
+     - the outline derived again with A's rule, margins and the column
+       enable floor, and the goal set at 5,300,000 um2. The channel width
+       follows from one bank's cells and pin access, 80 um, which gives
+       2,000 x 2,580 um and 5,160,000 um2.
+     - goal ``die_area_um2`` in F's sign-off; the floorplan check on F
+       (``make check-floorplan-f``), seen to fail on flipped and traded
+       bank halves (``make check-floorplan-f-bad``)
+   * - T2
+     - The 870,000 um2 cell-area budget left 668 um2 and left out the
+       eight added macros' 1,648 tied pins (at least 206 tie cells,
+       1,495 um2), the eight half-select scan flops (508 um2) and the split
+       enable (116 um2), so the sum came to at least 871,451 um2.
+     - medium
+     - goal 880,000 um2, the plan's sum of 871,800 um2 and about 1%.
+       Open: the first layout, run f-1, has 897,912 um2, 17,912 um2 over
+       the goal.
+     - goal ``cell_area_um2`` in F's sign-off; cell area by class in the
+       run record (``make checks-f``, cell-area)
