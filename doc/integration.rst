@@ -18,6 +18,10 @@ A frame of 3,072 to 3,136 cycles takes 22.4 us at 140 MHz, a frame rate of
 up to 44.6 kHz, and 26.6 us at 118 MHz. The port budgets are the same in
 both grades, so the slower grade gives the chip no more time at the ports.
 
+Release 1.5 adds derivative F, a separate part at 150 MHz with its own
+layout, in the section Derivative F at the end of these notes. Nothing
+below that section changes for A, B, A1 or B1.
+
 .. list-table::
    :header-rows: 1
 
@@ -256,3 +260,95 @@ Using four slices
   ``test_mode`` high and both resets held inactive. Eight chains of about 980
   flops run on ``clk_core`` and one of about 610 on ``clk_ring``; the run
   records give the exact lengths.
+
+Derivative F
+============
+
+F is the slice with each window bank on two 256x64 macros, signed off in
+one grade, ``clk_core`` at 6.667 ns at slow (mode ``func_150``), with the
+shift mode beside it. Its function, ports and registers are those of A1,
+cycle for cycle, so BLANKED_WORDS holds at 65,535. It is built from the
+RTL with the B stepping's extended-temperature targets and has no ECO
+step and no metal revision. A frame of 3,072 to 3,136 cycles takes 20.5 to
+20.9 us, a frame rate of up to 47.8 kHz.
+
+Hand-off views
+--------------
+
+``make views-f`` writes F's views into ``build/f/handoff/``, with the
+file names of A's folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``exseq_slice.gds``
+   * - abstract
+     - ``exseq_slice.lef``, F's L with the notch open
+   * - timing
+     - ``exseq_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``, one corner a
+       session, from constraints without the port drivers
+   * - netlist
+     - ``exseq_slice.v``, without fill cells
+   * - parasitics
+     - ``exseq_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints
+     - ``exseq_slice_func_150.sdc`` and ``exseq_slice_shift.sdc``, with
+       60 ps hold uncertainty and a 0.8 ns transition limit
+   * - spare cells
+     - ``exseq_slice_spares.csv``, 142 groups
+
+The module and the timing libraries keep A's name, ``exseq_slice``, so F's
+views must not share a library with those of A, B, A1 or B1.
+
+Outline and supplies
+--------------------
+
+F's die is an L of 2,000 x 2,580 um with the northeast notch from x =
+1,200 um and y = 1,419 um, larger than A's. The notch holds no cells,
+wires or grid, the signal layers are Metal1 to Metal5, and the supply pins
+are the TopMetal1 straps, as on A. The block's own static drop is 0.126%
+in run f-1.
+
+Formatter-side pins
+-------------------
+
+The pin order and layers are A's, measured from F's inside corner
+(1,200, 1,419) um. The floorplan writes the centres to
+``build/f/formatter_pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order from the corner
+     - first pin centre
+     - pitch
+   * - notch west edge, going north
+     - Metal3
+     - ``fmt_data[0]`` to ``fmt_data[63]``
+     - (1,199.64, 1,429.08) um
+     - 2.52 um
+   * - notch south edge, going east
+     - Metal2
+     - ``fmt_valid`` to ``fmt_req_block[3]``, in A's order
+     - (1,209.84, 1,418.64) um
+     - 2.4 um
+
+The raster pins run down the west edge from (0.36, 1,140.16) um at
+2.52 um on Metal3, and the south edge pins run east from x = 833.12 um at
+4.8 um on Metal2, in A's order.
+
+Power and timing
+----------------
+
+Sign-off gives 44.99 mW on the workload at typical at 6.667 ns (run f-1),
+against the goal of 46.0 mW. These notes give no breakdown by part and no
+figure at slow or fast. The port budgets are A's, and both resets and the ring's
+handshake crossings are bounded to 6.5 ns. The mean ``clk_core`` insertion
+delay is 1.647 ns at slow in run f-1. The items of What the chip must
+check apply to F as well. The crosstalk result given there is that of
+A, B, A1 and B1, not of F.

@@ -148,6 +148,9 @@ Every handshake is valid/ready: a transfer takes place at a rising edge of
 ``clk_core`` at which both are high. A source keeps valid and its data
 stable until the transfer. All outputs come from registers.
 
+Derivative F has these ports, and the behaviour at them of metal revision
+1 (A1), cycle for cycle, with ``clk_core`` at 6.667 ns.
+
 Raster input
 ============
 
@@ -361,7 +364,7 @@ enable transfer. A write to a read-only address is ignored.
 FRAME_COUNT follows the frame number. DROPPED_ROWS, BLANKED_WORDS and
 LATE_COMMITS count by one for each event and are cleared by a core reset.
 In revisions A and B every counter wraps from 65,535 to 0. In revisions A1
-and B1 (metal revision 1) BLANKED_WORDS holds at 65,535 once it gets there,
+and B1 (metal revision 1) and in derivative F, BLANKED_WORDS holds at 65,535 once it gets there,
 until a core reset, and the other three still wrap. A ring read returns the
 last copy that crossed from the core in either revision.
 
