@@ -301,7 +301,7 @@ file names of A's folder:
      - ``exseq_slice_spares.csv``, 142 groups
 
 The module and the timing libraries keep A's name, ``exseq_slice``, so F's
-views must not share a library with those of A, B, A1 or B1.
+views must not go into one library with those of A, B, A1 or B1.
 
 Outline and supplies
 --------------------

@@ -1161,8 +1161,8 @@ unchanged. Inside, the macro ``u_lower`` holds addresses 0 to 255 and
      - ``enable`` and not ``address[8]``
      - ``enable`` and ``address[8]``
    * - ``A_REN``, ``A_WEN``, ``A_DIN``
-     - shared
-     - shared
+     - ``read``, ``write``, ``write_data``
+     - the same nets
    * - ``A_ADDR``
      - ``address[7:0]``
      - ``address[7:0]``
