@@ -491,6 +491,7 @@ Release 1.5 plan
      - medium
      - goal 880,000 um2, the plan's sum of 871,800 um2 and about 1%.
        Open: the first layout, run f-1, has 897,912 um2, 17,912 um2 over
-       the goal.
-     - goal ``cell_area_um2`` in F's sign-off; cell area by class in the
-       run record (``make checks-f``, cell-area)
+       the goal, and three attempts did not close it, so the goal stands
+       in the pending list.
+     - goal ``cell_area_um2`` in F's sign-off; cell area by class in run
+       records f-1 and f-area (``make checks-f``, cell-area)

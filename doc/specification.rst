@@ -1416,7 +1416,7 @@ builder's latency 1.50 to 1.56 ns, so no change to the tree was planned.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, run f-1, sign-off extraction
+   * - ``clk_core``, run f-1, the flow's extraction
      - slow
      - typical
      - fast
@@ -1434,10 +1434,11 @@ builder's latency 1.50 to 1.56 ns, so no change to the tree was planned.
      - 0.236 to 0.322 ns
 
 The limits are A's: skew at most 15% of the insertion delay, a mean
-insertion delay of at most 1.79 ns at slow and a lead of 15% to 50%. The
-1.79 ns limit is a quarter of A's faster period. A quarter of F's period is
-1.667 ns, which f-1 meets by 0.02 ns only. The highest lead at slow is 49%,
-close to the 50% limit and well above A's 42%.
+insertion delay of at most 1.79 ns at slow, which the chip balances
+against, and a lead of 15% to 50%. F keeps 1.79 ns, although it is more
+than a quarter of F's own period (1.667 ns, which f-1 would meet by
+0.02 ns). The highest lead at slow is 49%, 24 ps under the 50% limit
+(14 ps at fast) and well above A's 42%.
 
 Budgets and results
 -------------------
@@ -1498,8 +1499,16 @@ eight half-select registers, as planned. The ties grew by 2,046 um2 against
 the 1,495 um2 that T2 added for the macros' 1,648 tied pins. Most of the
 excess is in the other cells: synthesis gives 31,490 cells and 621,739 um2
 of standard cells against A's 608,742 um2, 12,997 um2 more, and the
-remaining growth of that class comes in the layout. Which repair or which
-wires account for it has not been broken down.
+remaining growth of that class comes in the layout, mostly from the
+timing-driven placement's repairs (64,282 um2 on F against 48,185 um2 on
+A). Builds with ``clk_core`` at 7.143 ns and with the flow's transition
+limit at 1.2 ns came to 895,138 and 891,144 um2, so neither the 150 MHz
+clock nor the 0.8 ns limit accounts for the excess alone: the larger die,
+its longer buses and the derivative's own cells do. Three attempts to
+close the goal (power recovery to F's own transition bound, a denser
+placement and 70 um channels) each broke another limit or gained less
+than 2,500 um2 (run record f-area), so the goal stands in
+``signoff/pending`` and F is not signed off.
 
 .. list-table::
    :header-rows: 1
