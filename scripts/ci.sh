@@ -64,7 +64,7 @@ step crosstalk_bad make crosstalk-bad THREADS="$CORES"
 # F's front end by the sign-off command (its own RTL and bench at 6.667 ns), F's flow to its final
 # stage, the floorplan check on F with its bad floorplans, the half-select check on every bench run
 # with the early-loading wrapper and the run without an alternating read, and the equivalence proof.
-step f_front signoff run signoff/exseq_slice_f.toml --only design,bench -j "$CORES" --out "$OUT/f_front"
+step f_front sh -c "make design-f && signoff run signoff/exseq_slice_f.toml --only design,bench -j $CORES --out $OUT/f_front"
 step f_flow make flow-f THREADS="$CORES"
 step f_floorplan make check-floorplan-f check-floorplan-f-bad
 step f_half_select make half-select half-select-bad half-select-gap-bad

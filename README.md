@@ -6,12 +6,14 @@ columns) of a 1024x768 DMD, reading each mirror from the substrate row and
 column that the tilted array sees, with per-phase dose blanking and per-block
 column enables. It is one flat block in IHP SG13G2, with nine
 SRAMs on an L-shaped outline, signed off in two speed grades on one layout:
-140 MHz (mode `func_140`) and 118 MHz (mode `func`). The specification is in
-`doc/`.
+140 MHz (mode `func_140`) and 118 MHz (mode `func`). Derivative F, a part of
+its own, runs at 150 MHz with each window bank on two 256x64 macros on a
+taller L; it is not signed off (see Derivative F below). The specification
+is in `doc/`.
 
 ![Routed layout of the A stepping, run route-11](runs/route-11.png)
 
-**Status: release 1.4.** Whole sign-off runs with the kit's extra DRC rules
+**Status: release 1.5.** A, B, A1 and B1 are release 1.4's, unchanged. Whole sign-off runs with the kit's extra DRC rules
 on the four configurations (route-11 and eco-b-6, built from the flow of
 commit 8b39db7 and judged at commit 56273d3, and metal-a1-4 and metal-b1-4,
 built on them by metal revision 1's ECO of commit 3cb560d and judged there)
@@ -20,8 +22,9 @@ the A stepping (`exseq_slice`), the B stepping (`exseq_slice_b`, an ECO on
 the routed A database), and metal revision 1 of each, A1 (`exseq_slice_a1`)
 and B1 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead
 of wrapping. Each judged both functional modes, `func_140` at 7.143 ns
-first, and recorded its figures in `runs/signoff.csv`. Nothing is open in
-`signoff/pending` or `tb/pending`. One `make release` (that is, `make
+first, and recorded its figures in `runs/signoff.csv`. Nothing of A, B, A1
+or B1 is open in `signoff/pending` or `tb/pending`; the one pending row is
+F's cell area. One `make release` (that is, `make
 signoff` with the release bars) from a fresh clone of commit dc1149b with
 an empty build folder, run clean-6, ended in SIGNOFF PASS for each of the
 four, on layouts equal byte for byte to the whole runs' (`runs/clean-6.rst`).
@@ -69,6 +72,50 @@ passes over them without a measured margin. Mutants 5, 10 and 22
 held one cycle longer, within its bound) survive the bench; mutants that
 only add bank reads are set aside by sign-off as reads that no output
 uses, and the read-count check is their test.
+
+## Derivative F
+
+![Routed layout of derivative F, run f-1](runs/f-1.png)
+
+F (`exseq_slice_f`) is metal revision 1's RTL with each window bank on two
+`RM_IHPSG13_1P_256x64_c2_bm_bist` macros behind a half-select register, at
+6.667 ns (`func_150`, first) with the B stepping's targets, on an L of its
+own with eight one-bank channels of 80 um. Run f-1 (commit 14df66a, whole
+sign-off with the kit's extra DRC rules, run record f-1) meets every limit
+and goal of F but the cell area: 897,912 um2 against at most 880,000 um2.
+Three attempts (run record f-area) did not close it, so that goal stands in
+`signoff/pending`, F's verdict is SIGNOFF OPEN, and **F is not signed
+off**. `make release` judges F without the release bars for that reason.
+
+| target | specification | F (f-1) |
+|---|---|---|
+| core clock (`func_150`), worst setup at slow | 6.667 ns | +0.297 ns, `fmt_req_block[1]` to `u_row_generator.credits[3]` |
+| window read, worst bank | met | +0.707 ns (bank 7) |
+| setup at typical and fast | met | +1.264 / +1.593 ns |
+| hold with 60 ps uncertainty, slow / typical / fast | met | +0.321 / +0.160 / +0.064 ns |
+| maximum transition on core nets | 0.8 ns | 0.667 ns |
+| crossings and asynchronous inputs | 6.5 ns | met |
+| cell area | at most 880,000 um2 | **897,912 um2, not met** (pending) |
+| cells | at most 60,000 | 47,153 placed (31,490 after synthesis) |
+| die area (bounding box) | at most 5,300,000 um2 | 5,160,000 um2 (2,000 x 2,580 um) |
+| starting utilization of the L | 52% | 53.6% at the floorplan |
+| power on the workload at typical, 6.667 ns | at most 46.0 mW | 44.99 mW |
+| frame time, request latency | 3,072 to 3,136 cycles, at most 9 | 3,072, 8 |
+| hold buffers | under 8% | 1.79% (1,259 cells) |
+| `clk_core` mean insertion at slow | 1.79 ns | 1.647 ns |
+| `clk_core` skew, share of insertion, slow / typical / fast | 15% | 8.1% / 7.0% / 10.4% |
+| seventeen memory tap leads at slow, share of insertion | 15% to 50% | 0.588 to 0.800 ns, 36% to 49% |
+| power recovery, setup slack kept on extraction | 0.33 ns | 1,351 cells, worst +0.592 ns |
+| clock, reset or tie nets flagged by the crosstalk step | none | none |
+| static IR drop per rail | 3% | 0.126% |
+| spare groups, every register within | 100 um | 142 groups, 94.5 um |
+| router violations, DRC, LVS | none | 0, 0, clean |
+| equivalence | proved | F's placed netlist to F's RTL |
+| back-to-back reads alternating halves | reached | 11 of 12 bench runs (the latency run never alternates) |
+
+The window taps lead by up to 0.800 ns at slow, 24 ps under half the
+insertion delay (14 ps at fast). Hand-off views come from `make views-f`
+into `build/f/handoff`.
 
 ## Targets
 
@@ -155,7 +202,8 @@ A layout to its final stage with the crosstalk estimate and the check of
 the cells that power recovery sized down (seen to fail when asked to keep
 100 ns), the ruled-list comparison and its bad copy, the estimate stopping the base flow, the B
 stepping's ECO and the metal ECO on a weakened reset tree and on a long
-shared tie net, and the early
+shared tie net, derivative F's front end, flow, floorplan and
+half-select checks and equivalence proof, and the early
 sign-off on the placed layout. A1 and B1 are judged by `make signoff` alone.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make final`, `make views` (hand-off views), `make checks` (the project's
@@ -170,8 +218,14 @@ grouped by kind, each kind's worst path split into its parts),
 `make revision1` (the patched copy), `make eco-a1`, `make eco-b1`, `make
 views-a1`, `make views-b1`, `make xprop-rev1` and `make equiv-a1-bad`
 (metal revision 1), and `make signoff`, which rebuilds what changed in all
-four configurations, runs the sign-off command on each and then the
-project's checks, and `make release`, the same under the release bars. A
+four configurations and F, runs the sign-off command on each and then the
+project's checks, and `make release`, the same under the release bars (F
+without them while its cell area is pending). Derivative F has `make
+design-f`, `make synth-f`, `make place-f`, `make flow-f`, `make gds-f`,
+`make views-f`, `make equiv-f`, `make signoff-f`, `make check-floorplan-f`
+and `make check-floorplan-f-bad`, `make half-select` with its bad cases,
+`make checks-f` and `make checks-f-selftest`; a trial build takes its own
+`F_BUILD` and `F_TRIAL_SETTINGS`. A
 stage runs again only when the content of its inputs changes. `build/` may
 be a link to a cache folder; it is never committed.
 
@@ -191,11 +245,12 @@ be a link to a cache folder; it is never committed.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated bench cases |
-| `constraints/` | SDC for the functional modes (one file, the period a variable) and the scan shift mode |
+| `constraints/` | SDC for the functional modes (one file, the period a variable) and the scan shift mode; B's and F's in folders of their own |
 | `flow/` | layout stages in OpenROAD Tcl |
 | `tools/` | tool command lines, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of A, B, A1 and B1, locked limits, the 118 MHz power figure's configuration |
+| `signoff/` | sign-off configurations of A, B, A1, B1 and F, locked limits, the 118 MHz power figure's configuration, the pending list |
 | `eco/` | the B stepping's ECO, metal revision 1 (patch, ECO script) and their make rules |
+| `derivative/` | derivative F: bank wrapper, design description, make rules, half-select monitor and checks |
 | `scripts/` | floorplan check, own checks (X after reset, scan flush, hold share, clock arrival and limits, reset distribution, spare reach, routing rules, held wires, congestion by region, net neighbours), CI sequence |
 | `tests/` | benches and bad inputs of the own checks |
 | `doc/` | specification, interface, design review, integration notes |
