@@ -23,8 +23,9 @@ the routed A database), and metal revision 1 of each, A1 (`exseq_slice_a1`)
 and B1 (`exseq_slice_b1`), in which BLANKED_WORDS holds at 65,535 instead
 of wrapping. Each judged both functional modes, `func_140` at 7.143 ns
 first, and recorded its figures in `runs/signoff.csv`. Nothing of A, B, A1
-or B1 is open in `signoff/pending` or `tb/pending`; the one pending row is
-F's cell area. One `make release` (that is, `make
+or B1 is open. The project's one list of open items is `signoff/pending`
+(sign-off accepts a single list, so the empty `tb/pending` of earlier
+releases is gone), and its one row is F's cell area. One `make release` (that is, `make
 signoff` with the release bars) from a fresh clone of commit dc1149b with
 an empty build folder, run clean-6, ended in SIGNOFF PASS for each of the
 four, on layouts equal byte for byte to the whole runs' (`runs/clean-6.rst`).
