@@ -35,3 +35,7 @@ eco-b-6,sign-off (B),0.284,0,0.046,,0,846042,56273d3,SIGNOFF PASS exseq_slice_b 
 metal-a1-4,sign-off (A1),0.287,0,0.066,,0,845349,3cb560d,SIGNOFF PASS exseq_slice_a1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded
 metal-b1-4,sign-off (B1),0.284,0,0.046,,0,846042,3cb560d,SIGNOFF PASS exseq_slice_b1 with extra DRC rules in both grades; 13 spare cells; spare path +2.00 ns at 7.143 ns; 32 nets rerouted; 0 of 3806 held nets changed; estimate clear; figures recorded
 clean-6,sign-off of all four configurations from an empty build (release bars),0.287,0,0.066,,0,845349,dc1149b,SIGNOFF PASS exseq_slice / _b / _a1 / _b1 under --release in both grades; record 18 19 18 18 of 18 19 18 18 equal; four final DEFs equal to the whole runs'; crosstalk step stops on no clock reset or tie net; ruled list the same 560 nets; own checks and all equivalence jobs pass; 56 min
+f-1,sign-off (F),0.297,0,0.064,,0,897912,14df66a,whole run with extra DRC rules; all limits and goals met but cell area (880000); 44.99 mW; 2000 x 2580 um; 17 taps; skew 8.1% at slow; figures recorded; cell area pending
+f-2,sign-off timing and layout (F trial),0.298,0,0.062,,,895873,640badc,power recovery's transition bound 0.68 ns; 7 pins over 0.8 ns at slow (worst 1.128 ns); not kept
+f-3,global route (F trial),0.21,,0.03,,,895481,640badc,placement density 0.8; flow's extraction; recovery check 0.258 ns against 0.33; not kept
+f-4,clock tree (F trial),,,,,,899690,640badc,70 um channels (2060 x 2510 um); power recovery stopped with 3 pins over 0.52 ns; not kept

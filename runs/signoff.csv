@@ -64,3 +64,19 @@ exseq_slice_b1,setup_slack_ns,0.284193
 exseq_slice_b1,synth_cells,30153
 exseq_slice_b1,timed_endpoints,62762
 exseq_slice_b1,wire_length_um,3.30167e+06
+exseq_slice_f,bench_cycles,15513
+exseq_slice_f,bench_frame_cycles,3072
+exseq_slice_f,bench_request_latency,8
+exseq_slice_f,cell_area_um2,897912
+exseq_slice_f,core_area_um2,5.08549e+06
+exseq_slice_f,die_area_um2,5.16e+06
+exseq_slice_f,excepted_endpoints,7082
+exseq_slice_f,exceptions,20
+exseq_slice_f,hold_slack_ns,0.064029
+exseq_slice_f,max_delays_ns,6.5
+exseq_slice_f,period_ns,6.667
+exseq_slice_f,power_mw,44.9938
+exseq_slice_f,setup_slack_ns,0.297091
+exseq_slice_f,synth_cells,31473
+exseq_slice_f,timed_endpoints,43056
+exseq_slice_f,wire_length_um,3.76345e+06
