@@ -6,7 +6,8 @@ goal of ``exseq_slice_f`` but one: its standard cells take 897,912 um2
 against the goal of at most 880,000 um2, 17,912 um2 (2.0%) over. This
 record gives the cause and three attempts, each built by ``make flow-f``
 from the committed flow with its own build folder and one trial setting
-(``F_TRIAL_SETTINGS``), at four threads.
+(``F_TRIAL_SETTINGS``), at four threads, at commit ``640badc``, whose flow
+is f-1's.
 
 Cause
 -----
