@@ -346,9 +346,12 @@ Power and timing
 ----------------
 
 Sign-off gives 44.99 mW on the workload at typical at 6.667 ns (run f-1),
-against the goal of 46.0 mW. These notes give no breakdown by part and no
-figure at slow or fast. The port budgets are A's, and both resets and the ring's
+against the goal of 46.0 mW: 19.07 mW in registers, 9.56 mW in the
+memories, 9.35 mW in the clock tree and 7.02 mW in logic. No figure at slow
+or fast was run. The port budgets are A's, and both resets and the ring's
 handshake crossings are bounded to 6.5 ns. The mean ``clk_core`` insertion
 delay is 1.647 ns at slow in run f-1. The items of What the chip must
-check apply to F as well. The crosstalk result given there is that of
-A, B, A1 and B1, not of F.
+check apply to F as well. On F the crosstalk step flags no clock, reset or
+tie net, and five data nets at 0.64 to 0.70 of the supply (run record
+f-1). F is not signed off: its cell area, 897,912 um2, is over the goal of
+880,000 um2 and stands in the pending list.
