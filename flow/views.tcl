@@ -25,7 +25,8 @@ proc write_constraints {mode} {
         set ::env(CORE_PERIOD_NS) [dict get $periods $mode]
         read_sdc constraints/func.sdc
     } else {
-        read_sdc $::env(CONSTRAINTS)/$mode.sdc
+        set folder [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+        read_sdc $folder/$mode.sdc
     }
     write_sdc $handoff/exseq_slice_$mode.sdc
 }
