@@ -39,3 +39,6 @@ f-1,sign-off (F),0.297,0,0.064,,0,897912,14df66a,whole run with extra DRC rules;
 f-2,sign-off timing and layout (F trial),0.298,0,0.062,,,895873,640badc,power recovery's transition bound 0.68 ns; 7 pins over 0.8 ns at slow (worst 1.128 ns); not kept
 f-3,global route (F trial),0.21,,0.03,,,895481,640badc,placement density 0.8; flow's extraction; recovery check 0.258 ns against 0.33; not kept
 f-4,clock tree (F trial),,,,,,899690,640badc,70 um channels (2060 x 2510 um); power recovery stopped with 3 pins over 0.52 ns; not kept
+clean-7,release from an empty build (all five),,,,,,,4c3de34,stopped in B's sign-off on a full disk; no verdict read
+clean-8,release from an empty build (all five),,,,,,,a81775a,stopped writing A1's hand-off constraints (no constraints folder given to the views step); fixed in 3ec8d0b
+clean-9,release from an empty build (all five),0.287,0,0.066,,0,845349,3ec8d0b,SIGNOFF PASS A B A1 B1 under --release; SIGNOFF OPEN F (cell area pending); record 18 19 18 18 18 equal; five DEFs equal to the whole runs; own checks and equivalence jobs pass; 80 min

@@ -25,13 +25,13 @@ of wrapping. Each judged both functional modes, `func_140` at 7.143 ns
 first, and recorded its figures in `runs/signoff.csv`. Nothing of A, B, A1
 or B1 is open. The project's one list of open items is `signoff/pending`
 (sign-off accepts a single list, so the empty `tb/pending` of earlier
-releases is gone), and its one row is F's cell area. One `make release` (that is, `make
-signoff` with the release bars) from a fresh clone of commit dc1149b with
-an empty build folder, run clean-6, ended in SIGNOFF PASS for each of the
-four, on layouts equal byte for byte to the whole runs' (`runs/clean-6.rst`).
+releases is gone), and its one row is F's cell area. One `make release` from a fresh clone of commit 3ec8d0b with an empty
+build folder, run clean-9, ended in SIGNOFF PASS for each of the four
+under the release bars and SIGNOFF OPEN for F (its cell area pending), on
+layouts equal byte for byte to the whole runs' (`runs/clean-9.rst`).
 Releases 1.0 (commit 6e346e0),
-1.1 (commit ed17e31), 1.2 (commit 6bf3a74) and 1.3 (commit 0bc2964) stay
-buildable from their commits; release 1.3's sign-off under its own limits
+1.1 (commit ed17e31), 1.2 (commit 6bf3a74), 1.3 (commit 0bc2964) and 1.4
+(commit 069ec6b, run clean-6) stay buildable from their commits; release 1.3's sign-off under its own limits
 is run clean-5.
 
 Closed in release 1.4 (run record route-11, against release 1.3's
@@ -121,8 +121,8 @@ into `build/f/handoff`.
 ## Targets
 
 Figures are those of the whole runs route-11, eco-b-6, metal-a1-4 and
-metal-b1-4, which run clean-6 (commit dc1149b) gave again under the release
-bars; run record route-11 compares them with release 1.3. Slack is at
+metal-b1-4, which runs clean-6 (commit dc1149b) and clean-9 (commit
+3ec8d0b) gave again under the release bars; run record route-11 compares them with release 1.3. Slack is at
 slow, 1.08 V, 125 C unless a corner is named.
 
 | target | specification | A | A1 |
