@@ -31,7 +31,7 @@ under the release bars and SIGNOFF OPEN for F (its cell area pending), on
 layouts equal byte for byte to the whole runs' (`runs/clean-9.rst`).
 Releases 1.0 (commit 6e346e0),
 1.1 (commit ed17e31), 1.2 (commit 6bf3a74), 1.3 (commit 0bc2964) and 1.4
-(commit 069ec6b, run clean-6) stay buildable from their commits; release 1.3's sign-off under its own limits
+(commit 069ec6b, whose layouts run clean-6 rebuilt from dc1149b, after which only documents changed) stay buildable from their commits; release 1.3's sign-off under its own limits
 is run clean-5.
 
 Closed in release 1.4 (run record route-11, against release 1.3's
