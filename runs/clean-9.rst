@@ -61,6 +61,9 @@ The project's own checks passed on each layout. On F these were:
 - the spare reach, 94.5 um;
 - the ruled list, 857 nets.
 
+On A, B, A1 and B1 the spare reach was 94.0 um from 116 groups, the
+farthest register a capture register of bank 2.
+
 The 118 MHz power of A came to 34.13 mW.
 
 The flows logged::

@@ -297,3 +297,6 @@ Not checked, and weaknesses
 - Power is judged on the workload at typical only.
 - Density, the SRAMs' insides, the IR drop from the chip's feed points and
   a timing analysis with crosstalk, as the integration notes list.
+- The picture ``runs/route-10.png`` was rendered at 13:42 UTC from the
+  working build, before commit ``5a246fb`` gave the shared tie cells their
+  supply connections, and was not rendered again from the final layout.

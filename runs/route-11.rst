@@ -415,6 +415,38 @@ a minute each, and the same at eight threads gives the same layout, byte
 for byte (``9_final.def`` of a fresh clone at eight threads against the
 working build at four).
 
+Coverage, mutants and starting utilization
+------------------------------------------
+
+The function groups gave the same counts on A and B (the frozen RTL) and
+on A1 and B1 (the patched copy). From A's report::
+
+    lines     100 % (at least 90), 775 of 775 covered
+    branches  98.023 % (at least 90), 347 of 354 covered
+    all       90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The seven uncovered branches are the false arms at
+``exseq_output_fifo.v`` lines 39, 59 and 115, the false arms at
+``exseq_raster_writer.v`` lines 226, 242 and 243, and the true arm at
+``exseq_reset_sync.v`` line 23. The survivors are mutants 5
+(``u_aligner.select_valid`` never reset), 10 (the status request
+synchronizer's first stage never reset), 22 (``u_row_generator.row``
+never reset) and 97 (``status_request`` held one cycle longer).
+
+As shares of the 1.582 ns mean insertion delay at slow, the window banks'
+leads of 0.555 to 0.657 ns are 35% to 42%.
+
+The floorplan check on this layout's ``1_floorplan.def`` reads 51.9% of
+the L (1,860,308 of 3,584,828 um2). The 52.0% of run place-1 was measured
+on the first synthesis. These lines were read from the saved reports and
+layout of this run after release 1.5, so they add no run.
+
+The build's final DEF has the hash that this run's report lists. The
+picture ``runs/route-11.png`` was rendered again from it at the same time (``make build/flow/9_final.png``, script
+``flow/picture.tcl``). The copy committed with release 1.4 had been left
+over from a release 1.3 build and showed that layout, not this one.
+
 
 Not checked, and weaknesses
 ---------------------------
