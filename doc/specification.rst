@@ -14,7 +14,8 @@ identical slices share the work.
 Ports, registers and every rule that is seen at the ports are in the
 interface specification (*rosewood-exseq slice: interface*). This document
 gives the function, the microarchitecture, the floorplan and the clocking,
-and derives the main sizes and margins.
+derives the main sizes and margins, and states how the block is verified
+and signed off.
 
 Function
 ========
@@ -885,7 +886,10 @@ cells, wires or grid, and the hand-off LEF shows the L.
 The outline follows from the first synthesis (run records place-1 and
 route-2). The east stack of four banks with its channel and halos is about
 1,005 um tall and must fit the lower leg, which sets H, and W then gives 52%
-utilization of the L's core.
+utilization of the L's core. The floorplan check measures it as the
+synthesized cells and the memories over the L's core: 52.0% on the first
+synthesis (run place-1) and 51.9% on release 1.4's netlist (run record
+route-11).
 
 The RTL was frozen at commit ``775435c``, with this outline:
 
@@ -1125,6 +1129,140 @@ the dose counters (16 x PHASES x 12 bits), the window's bank and capture
 registers (8 x 140), the FIFO (12 x 79), the write queue (8 x 66), the 776
 bad flags, the block contexts with their column start table, the pending and
 active row offset masks (2 x 256) and the ring's registers.
+
+Verification and sign-off
+=========================
+
+Coverage and mutants
+--------------------
+
+Sign-off runs twelve runs of the locked testbench: workload, latency,
+rows, wrap, stalls, dose, tilt, contexts, core_reset, ring_reset, ring and
+bad_groups. It takes twelve at most, so the stalls case's second seed runs
+in the read-count check instead, on the RTL and in CI.
+
+On the frozen RTL and on metal revision 1's copy the runs cover every line
+(775) and 347 of 354 branches (run record route-11). No run reaches the
+seven others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - uncovered branch
+     - why no run reaches it
+   * - out-of-range arms of the index guards, one in the output FIFO and
+       two in the raster writer
+     - the guards of finding F2; no legal input takes an index past its
+       array
+   * - the reset synchronizers' test-mode bypass
+     - the bench runs in the functional modes only
+   * - the false arm of the load condition inside the FIFO entries, the
+       FIFO output register and the bad flag groups
+     - each of these registers sits behind a clock gate that opens only
+       when its load condition holds
+
+Of 30 mutants, 27 are caught and 2 are proved equivalent. Of 20 in control
+logic, 19 are caught. The survivors change nothing that the bench sees at
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it survives
+   * - 5, 10, 22
+     - ``u_aligner.select_valid``, the status request synchronizer's first
+       stage and ``u_row_generator.row`` lose their reset
+     - each register is loaded before it is first used
+   * - 97
+     - the status request is held one cycle longer
+     - the request is still answered within its bound
+
+Mutants that only add bank reads leave every output as it was, so sign-off
+sets them aside. The read-count check is their test: a monitor bound into
+the testbench holds every issued word's bank reads to the enable rule
+(section Bank reads).
+
+Sign-off configurations
+-----------------------
+
+Each configuration has its own sign-off configuration, which includes the
+locked limits. A, B, A1 and B1 are judged in ``func_140`` first, then in
+``func`` and ``shift``, and F in ``func_150`` first, then in ``shift``.
+
+- The B stepping's 0.8 ns transition limit and 60 ps hold uncertainty are
+  set in its constraints, which sign-off's electrical and timing checks
+  read. The locked limits file sets the transition key already, and a file
+  that includes it cannot set it again.
+- Sign-off runs the workload at the first mode's period, so only the
+  140 MHz grade's power is signed off. The 118 MHz figure is the project's
+  own (integration notes, Power).
+- Sign-off's utilisation figure is taken over the core's bounding
+  rectangle, the notch included, and over the final cells. The L's
+  starting utilization is the floorplan check's (section Floorplan).
+- The release bars forbid rows in the pending list. ``make release``
+  therefore judges F without them while its cell area stands there, and
+  F's verdict is SIGNOFF OPEN.
+
+Build targets
+-------------
+
+A stage runs again only when the content of its inputs changes, and
+``build/`` may be a link to a cache folder. Each of the project's own checks
+has a bad case, named beside it, that it is seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``ci``
+     - the test command: sign-off's front end (lock, design, bench,
+       coverage, mutants), the flow through global placement with its
+       checks and the placed netlist's equivalence proof, X after reset,
+       the scan flush, the read-count check with the second stalls seed,
+       the saturation case on both RTL copies, the A layout to its final
+       stage with the crosstalk step and the recovery check, the ruled
+       list, F's front end, flow, floorplan and half-select checks and
+       equivalence proof, and the early sign-off on the placed layout, with
+       the bad cases of those checks
+   * - ``synth``, ``floorplan``, ``place``, ``route``, ``final``
+     - A's flow up to that stage
+   * - ``views``, ``views-b``, ``views-a1``, ``views-b1``, ``views-f``
+     - hand-off views (integration notes, Hand-off views)
+   * - ``eco-b``, ``revision1``, ``eco-a1``, ``eco-b1``
+     - the B stepping's ECO, the patched copy of metal revision 1, and the
+       metal-only ECO on A and B
+   * - ``checks``, ``checks-selftest``
+     - the own checks on the final layout (X after reset, scan flush, hold
+       share, clock report, spare reach, reset report, read count), and
+       each of them failing on its bad input
+   * - ``ruled-list``, ``congestion``, ``crosstalk-bad``
+     - the ruled nets compared across the four layouts, global-route
+       demand by region, and the crosstalk step stopping each flow on a
+       weakened reset tree and on a long tie net
+   * - ``read-count``, ``gate-share``, ``cell-area``, ``timing-by-kind``
+     - bank reads per word, clock gate open shares, cell area by class,
+       and endpoints grouped by kind with each kind's worst path in parts
+   * - ``power-118``
+     - the 118 MHz power figure
+   * - ``xprop-rev1``, ``equiv-a1-bad``
+     - X after reset on the patched copy, and A1's equivalence job
+       refuting a bad netlist
+   * - ``design-f``, ``synth-f``, ``place-f``, ``flow-f``, ``gds-f``,
+       ``equiv-f``, ``signoff-f``
+     - derivative F's build and sign-off; a trial build takes its own
+       ``F_BUILD`` and ``F_TRIAL_SETTINGS``
+   * - ``check-floorplan-f``, ``half-select``, ``checks-f``
+     - F's floorplan, half-select and own checks, with
+       ``check-floorplan-f-bad``, ``half-select-bad``,
+       ``half-select-gap-bad`` and ``checks-f-selftest``
+   * - ``signoff``
+     - rebuilds what changed in A, B, A1, B1 and F, runs sign-off on each,
+       then the project's checks
+   * - ``release``
+     - ``signoff`` under the release bars, F without them
 
 Derivative F
 ============
@@ -1497,10 +1635,10 @@ the goal by 17,912 um2, so the cell area of F is open.
 A's classes are rounded and sum to 845,350 um2. The scan flops grew by the
 eight half-select registers, as planned. The ties grew by 2,046 um2 against
 the 1,495 um2 that T2 added for the macros' 1,648 tied pins. Most of the
-excess is in the other cells: synthesis gives 31,490 cells and 621,739 um2
-of standard cells against A's 608,742 um2, 12,997 um2 more, and the
-remaining growth of that class comes in the layout, mostly from the
-timing-driven placement's repairs (64,282 um2 on F against 48,185 um2 on
+excess is in the other cells: synthesis gives 31,473 cells (31,490
+instances with the 17 macros) and 621,739 um2 of standard cells against
+A's 608,742 um2, 12,997 um2 more, and the remaining growth of that class
+comes in the layout, mostly from the timing-driven placement's repairs (64,282 um2 on F against 48,185 um2 on
 A). Builds with ``clk_core`` at 7.143 ns and with the flow's transition
 limit at 1.2 ns came to 895,138 and 891,144 um2, so neither the 150 MHz
 clock nor the 0.8 ns limit accounts for the excess alone: the larger die,
