@@ -106,10 +106,11 @@ Power
 
 Sign-off gives the block's power on the bench's workload case at the
 typical corner (1.20 V, 25 C), with the final netlist and its extracted
-parasitics, at the signed-off period of 7.143 ns. Sign-off runs the
-workload at its first mode's period, so only this figure is signed off. The
-118 MHz figure is the project's own: sign-off's power step on the same
-layout with the workload run at 8.474 ns (``make power-118``). The workload streams full-rate rows
+parasitics, at the signed-off period of 7.143 ns. Only this figure is
+signed off, because the block's sign-off runs the power step in
+``func_140``. The 118 MHz figure is the project's own: sign-off's power
+step on the same layout with the workload run at 8.474 ns (``make
+power-118``). The workload streams full-rate rows
 into the window while the formatter takes words every cycle, 12,288 words
 in 15,402 core cycles, with the register ring running beside it.
 

@@ -1161,9 +1161,9 @@ seven others:
      - each of these registers sits behind a clock gate that opens only
        when its load condition holds
 
-Of 30 mutants, 27 are caught and 2 are proved equivalent. Of 20 in control
-logic, 19 are caught. The survivors change nothing that the bench sees at
-the ports:
+The bench catches 27 of 30 mutants, and 2 more were proved equivalent. Of
+20 mutants in control logic it catches 19. The four survivors change
+nothing that the bench sees at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -1179,8 +1179,8 @@ the ports:
      - the status request is held one cycle longer
      - the request is still answered within its bound
 
-Mutants that only add bank reads leave every output as it was, so sign-off
-sets them aside. The read-count check is their test: a monitor bound into
+Sign-off sets aside mutants that only add bank reads, as reads that no
+output uses. The read-count check is their test: a monitor bound into
 the testbench holds every issued word's bank reads to the enable rule
 (section Bank reads).
 
@@ -1191,13 +1191,15 @@ Each configuration has its own sign-off configuration, which includes the
 locked limits. A, B, A1 and B1 are judged in ``func_140`` first, then in
 ``func`` and ``shift``, and F in ``func_150`` first, then in ``shift``.
 
-- The B stepping's 0.8 ns transition limit and 60 ps hold uncertainty are
-  set in its constraints, which sign-off's electrical and timing checks
-  read. The locked limits file sets the transition key already, and a file
-  that includes it cannot set it again.
-- Sign-off runs the workload at the first mode's period, so only the
-  140 MHz grade's power is signed off. The 118 MHz figure is the project's
-  own (integration notes, Power).
+- The B stepping's 60 ps hold uncertainty is set in its limits file. Its
+  0.8 ns transition limit is set in its constraints, which sign-off's
+  electrical check reads, because the locked limits file sets the
+  transition key already and a file that includes it cannot set it again.
+- Sign-off's power step runs the workload in one mode, by default the
+  first. In the configurations of A, B, A1 and B1 that is ``func_140``, so
+  only the 140 MHz grade's power is signed off. The 118 MHz figure comes
+  from a configuration of its own that sets the power mode to ``func`` and
+  runs the power step alone (integration notes, Power).
 - Sign-off's utilisation figure is taken over the core's bounding
   rectangle, the notch included, and over the final cells. The L's
   starting utilization is the floorplan check's (section Floorplan).
@@ -1209,8 +1211,8 @@ Build targets
 -------------
 
 A stage runs again only when the content of its inputs changes, and
-``build/`` may be a link to a cache folder. Each of the project's own checks
-has a bad case, named beside it, that it is seen to fail on.
+``build/`` may be a link to a cache folder. ``make checks-selftest`` shows
+each of the own checks on the final layout failing on its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -1218,15 +1220,17 @@ has a bad case, named beside it, that it is seen to fail on.
    * - target
      - what it does
    * - ``ci``
-     - the test command: sign-off's front end (lock, design, bench,
-       coverage, mutants), the flow through global placement with its
-       checks and the placed netlist's equivalence proof, X after reset,
-       the scan flush, the read-count check with the second stalls seed,
-       the saturation case on both RTL copies, the A layout to its final
-       stage with the crosstalk step and the recovery check, the ruled
-       list, F's front end, flow, floorplan and half-select checks and
-       equivalence proof, and the early sign-off on the placed layout, with
-       the bad cases of those checks
+     - the test command, in 16 steps: sign-off's front end (lock, design,
+       bench, coverage, mutants); the flow through global placement with
+       its checks and the placed netlist's equivalence proof; X after
+       reset; the scan flush; the spare skips failing on a renamed
+       register; the read-count check with the second stalls seed and its
+       two bad copies; the saturation case on both RTL copies; the A layout
+       to its final stage with the crosstalk step, and the recovery check
+       failing when asked to keep 100 ns; the ruled list and its bad copy;
+       the crosstalk step's bad cases; F's front end, flow, floorplan check
+       with its bad floorplans, half-select check with its two bad cases,
+       and equivalence proof; and the early sign-off on the placed layout
    * - ``synth``, ``floorplan``, ``place``, ``route``, ``final``
      - A's flow up to that stage
    * - ``views``, ``views-b``, ``views-a1``, ``views-b1``, ``views-f``
