@@ -8,8 +8,8 @@ by one ``make release`` from a fresh clone with an empty build folder and
 an empty home folder, whose record check compares its figures with those.
 After the commit of its clean rebuild, each release changed only the
 README, the integration notes, the specification, the run records and the
-run table. Earlier READMEs name releases 1.0 to 1.2 by the commit of their
-clean rebuild.
+run table, and release 1.0 its layout picture as well. Earlier READMEs name
+releases 1.0 to 1.2 by the commit of their clean rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -44,12 +44,17 @@ clean rebuild.
      - f-1, ``14df66a``; A, B, A1 and B1 as in 1.4
      - clean-9, ``3ec8d0b``
 
-Every release stays buildable from its commit, which holds its own copy of
-the locked limits, its constraints and its flow: ``make release`` in a
-fresh clone rebuilds it from the RTL and judges it under its own limits.
-Each clean rebuild was run when its release was made, and none has been
-repeated since. Release 1.5 rebuilt release 1.4's four layouts byte for
-byte, so those also stand at ``3ec8d0b``.
+Every release stays buildable from its commit, which holds its RTL,
+constraints, flow and its own copies of the locked files: ``make`` in a
+fresh clone rebuilds its layouts from the RTL. Sign-off's lock check,
+however, compares those copies with the current lock. Releases 1.0 to 1.3
+carry older limits files, so their lock check would fail if they were
+judged today. Release 1.4's limits file equals today's but the commit has
+no limits file for derivative F, and how the lock check takes that was not
+tried. Each clean rebuild was run when its release was made and stands as
+that release's sign-off, and none has been repeated since. Release 1.5
+rebuilt release 1.4's four layouts byte for byte, so those also stand at
+``3ec8d0b``.
 
 Release 1.5: derivative F
 =========================
@@ -61,18 +66,20 @@ Release 1.5: derivative F
   most 880,000 um2 (run f-1). Three attempts did not close it (run record
   f-area), so the goal stands in ``signoff/pending``, F's verdict is
   SIGNOFF OPEN, and F is not signed off.
-- Finding T1 of the design review (the outline) is fixed and covered. T2
-  (the cell area) is open.
+- Finding T1 of the design review (the outline) is answered as its table
+  lists. T2 (the cell area) is open.
 - The shared flow scripts take the memories, the floorplan script, the
   hand-off modes and the recovery bounds as variables with A's values as
-  defaults. A's layout was rebuilt byte for byte after the change.
+  defaults. A's layout came out byte for byte as before (run clean-9).
 - The project's open items are in ``signoff/pending`` alone, because
   sign-off accepts a single list.
 
 Run records: f-1, f-area, clean-9 (with the unfinished clean-7 and clean-8).
 
-After ``1ebb4e2`` the README was cut to a hand-off page and this history
-was written. No source, constraint, flow script or layout changed.
+After ``1ebb4e2`` the README was cut to a hand-off page, this history and
+the specification's section Verification and sign-off were written, and
+run route-11's picture was rendered again from its layout. No source,
+constraint, flow script or layout changed.
 
 Release 1.4: the 140 MHz grade
 ==============================
@@ -80,9 +87,11 @@ Release 1.4: the 140 MHz grade
 - A, B, A1 and B1 are signed off in ``func_140`` at 7.143 ns, first, and
   in ``func`` at 8.474 ns on the same layouts, with the same RTL, outline,
   memories, pins, grid, spares and scan (run record route-11).
-- Release 1.3's worst path, ``fmt_ready`` through the FIFO's pop logic, is
-  sized for 7.143 ns. The worst path of both grades is now the window read
-  of bank 7.
+- Setup at slow in ``func_140`` is +0.287 ns on A and +0.284 ns on B,
+  where release 1.3's layouts failed by 0.194 and 0.192 ns. Release 1.3's
+  worst path, ``fmt_ready`` through the FIFO's pop logic, is sized for
+  7.143 ns, and the worst path of both grades is now the window read of
+  bank 7. The whole runs route-11 and eco-b-6 were judged at ``56273d3``.
 - Each memory tap sits beside the driver of the tree net it taps, and the
   tree's upper levels are inverters. ``clk_core`` skew is 7.3% / 8.9% /
   10.6% of the mean insertion delay at slow, typical and fast, against
@@ -90,10 +99,10 @@ Release 1.4: the 140 MHz grade
 - Power recovery keeps 0.36 ns of setup slack, which a step of the final
   stage checks on the extracted parasitics.
 - Metal revision 1's ECO keeps the wires of nets that only gain a spare's
-  input.
+  input. Its spare path has +2.00 ns at 7.143 ns on A1 and B1.
 - The hand-off views carry the constraints of both grades.
 - Findings S1 to S3 of the design review's table Release 1.4 plan are
-  fixed and covered.
+  answered as that table lists.
 
 Run records: route-11, clean-6.
 
@@ -114,7 +123,7 @@ Release 1.3: power and area recovery
   reset nets, and stops on such a net with over 200 um of routed wire.
 - The bench case ``bad_groups`` puts bad rows into every group of bad
   flags.
-- Findings P1 to P4 of the design review are fixed and covered.
+- Findings P1 to P4 are answered as the design review lists.
 
 Run records: route-10, clean-5.
 
@@ -130,7 +139,7 @@ Release 1.2: clock and reset nets on routing rules
   the four layouts, and it stops the base flow, the B stepping's ECO and
   each metal ECO on a flagged one.
 - The metal ECO fails if any clock or reset net's wires or rule changed.
-- Findings N1 to N4 of the design review are fixed and covered.
+- Findings N1 to N4 are answered as the design review lists.
 
 Run records: route-9, clean-4.
 
@@ -145,7 +154,7 @@ Release 1.1: spare cells and metal revision 1
 - The bench run ``rows`` drives BLANKED_WORDS past 65,535.
 - The synchronized resets reach their registers through planned buffer
   trees.
-- Findings M1 to M4, F4 and F5 of the design review are fixed and covered.
+- Findings M1 to M4, F4 and F5 are answered as the design review lists.
 
 Run records: route-8, metal-1, clean-3.
 
