@@ -8,13 +8,13 @@ The exposure sequencer slice of a maskless direct-imaging controller. It turns p
 
 | configuration | what it is | layout: run, commit | verdict | verdict from |
 |---|---|---|---|---|
-| A `exseq_slice` | base stepping, 140 and 118 MHz | route-11, 8b39db7 | SIGNOFF PASS | clean-9, 3ec8d0b |
-| B `exseq_slice_b` | extended-temperature stepping, an ECO on A | eco-b-6, 8b39db7 | SIGNOFF PASS | clean-9, 3ec8d0b |
+| A `exseq_slice` | base stepping, 140 and 118 MHz | route-11, 8b39db7 (judged at 56273d3) | SIGNOFF PASS | clean-9, 3ec8d0b |
+| B `exseq_slice_b` | extended-temperature stepping, an ECO on A | eco-b-6, 8b39db7 (judged at 56273d3) | SIGNOFF PASS | clean-9, 3ec8d0b |
 | A1 `exseq_slice_a1` | metal revision 1 of A, BLANKED_WORDS holds at 65,535 | metal-a1-4, 3cb560d | SIGNOFF PASS | clean-9, 3ec8d0b |
 | B1 `exseq_slice_b1` | metal revision 1 of B | metal-b1-4, 3cb560d | SIGNOFF PASS | clean-9, 3ec8d0b |
 | F `exseq_slice_f` | window on sixteen 256x64 macros, 150 MHz, its own L | f-1, 14df66a | SIGNOFF OPEN, **not signed off** | clean-9, 3ec8d0b |
 
-Clean-9 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. Its five final layouts equal those of the whole runs, each judged with the kit's extra DRC rules. Nothing of A, B, A1 or B1 is open, and F's cell area is (Open items below). Earlier releases are in *rosewood-exseq slice: release history*.
+Clean-9 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. Its five final layouts equal, byte for byte, those of the whole runs named in the table, which were judged with the kit's extra DRC rules. Nothing of A, B, A1 or B1 is open, and F's cell area is (Open items below). Earlier releases are in *rosewood-exseq slice: release history*.
 
 ## Targets
 
@@ -89,7 +89,7 @@ Slack is at slow, 1.08 V, 125 C unless a corner is named.
 | equivalence | proved | F's placed netlist to F's RTL |
 | back-to-back reads alternating halves | reached | 11 of 12 bench runs (half-select check, commit b152a56) |
 
-How the figures are made is in the specification, section Verification and sign-off.
+Why the 0.8 ns limit binds through B's constraints, why only the 140 MHz power is signed off, how the two utilization figures differ and which branches stay uncovered: specification, section Verification and sign-off.
 
 ## Open items
 
