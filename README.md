@@ -14,7 +14,7 @@ The exposure sequencer slice of a maskless direct-imaging controller. It turns p
 | B1 `exseq_slice_b1` | metal revision 1 of B | metal-b1-4, 3cb560d | SIGNOFF PASS | clean-9, 3ec8d0b |
 | F `exseq_slice_f` | window on sixteen 256x64 macros, 150 MHz, its own L | f-1, 14df66a | SIGNOFF OPEN, **not signed off** | clean-9, 3ec8d0b |
 
-Clean-9 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. Its five final layouts equal, byte for byte, those of the whole runs named in the table, which were judged with the kit's extra DRC rules. Nothing of A, B, A1 or B1 is open, and F's cell area is (Open items below). Earlier releases are in *rosewood-exseq slice: release history*.
+Clean-9 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. Its five final layouts equal, byte for byte, those of the whole runs named in the table, which were judged with the kit's extra DRC rules. Nothing that sign-off judges on A, B, A1 or B1 is open. F's cell area is open, and the weaknesses that stand are listed under Open items. Earlier releases are in *rosewood-exseq slice: release history*.
 
 ## Targets
 
@@ -98,7 +98,7 @@ Why the 0.8 ns limit binds through B's constraints, why only the 140 MHz power i
 - F: the largest tap lead is 24 ps under half the insertion delay at slow and 14 ps at fast (run record f-1).
 - F: the latency run never reads a bank back-to-back across its halves (specification, Derivative F, Half-select check).
 - F: the views keep A's module name and must not share a library with A's (integration notes, Derivative F).
-- Mutants 5, 10, 22 and 97 survive the bench (specification, Verification and sign-off).
+- Mutants 5, 10, 22 and 97 survive the bench, and their counterparts 6, 11, 23 and 97 on F (specification, Verification and sign-off).
 - The gated clock branches are balanced by the tree builder alone (run record route-11).
 - The crosstalk estimate's own threshold is not stated, so each net's margin to it is unknown (run record route-9).
 - The 200 um stop on tie nets stands in for an estimate that passes over them and is not derived from a tie cell's hold (run record route-10).
