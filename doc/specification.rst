@@ -1200,7 +1200,7 @@ locked limits. A, B, A1 and B1 are judged in ``func_140`` first, then in
   only the 140 MHz grade's power is signed off. The 118 MHz figure comes
   from a configuration of its own that sets the power mode to ``func`` and
   runs the power step alone (integration notes, Power).
-- Sign-off's utilisation figure is taken over the core's bounding
+- Sign-off's utilization figure is taken over the core's bounding
   rectangle, the notch included, and over the final cells. The L's
   starting utilization is the floorplan check's (section Floorplan).
 - The release bars forbid rows in the pending list. ``make release``
