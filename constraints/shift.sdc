@@ -52,7 +52,7 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # RING AND CORE CROSSINGS
-set core_first [get_cells {*.u_config_request_sync.first_stage* *.u_status_acknowledge_sync.first_stage*}]
+set core_first [get_cells {*.u_config_request_sync.first_stage* *.u_status_acknowledge_sync.first_stage* *.u_ring_held_sync.first_stage*}]
 set ring_first [get_cells {*.u_config_acknowledge_sync.first_stage* *.u_status_request_sync.first_stage*}]
 set core_held [get_cells {*.u_config_sync.staging_*}]
 set ring_held [get_cells {*.u_config_sync.status_staging*}]

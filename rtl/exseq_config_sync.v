@@ -5,7 +5,6 @@ module exseq_config_sync (
     input  wire         ring_rst_n,
     input  wire         core_rst_in_ring_n,
     input  wire         core_rst_n,
-    input  wire         ring_rst_in_core_n,
     input  wire         scan_en,
     // ring side (clk_ring)
     input  wire         commit_strobe,             // commit frame acted on at this edge
@@ -43,10 +42,39 @@ module exseq_config_sync (
     input  wire         enable_write_accept
 );
 
-    // HANDSHAKE RESETS
-    // Each side of both handshakes is held by its own reset and by its copy of the other one.
-    wire ring_handshake_rst_n = ring_rst_n & core_rst_in_ring_n;
-    wire core_handshake_rst_n = core_rst_n & ring_rst_in_core_n;
+    // HANDSHAKE HOLDS
+    // A reset of the other domain clears a side of the handshakes only at that side's own clock
+    // edges, through a synchronizer, so that nothing a copy or its clock gate reads can change
+    // between two edges of the receiving clock.
+    wire ring_run;                                 // clk_ring: the ring side of the handshakes runs
+    wire ring_held_seen;                           // clk_core
+    reg  ring_held_observed;                       // the ring side was seen held since the core reset
+    wire core_run;                                 // clk_core: the core side of the handshakes runs
+
+    exseq_sync u_core_reset_seen_sync (
+        .clk   (clk_ring),
+        .rst_n (ring_rst_n),
+        .d     (core_rst_in_ring_n),
+        .q     (ring_run)
+    );
+
+    exseq_sync u_ring_held_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (!ring_run),
+        .q     (ring_held_seen)
+    );
+
+    // After its own reset the core side waits until the ring side has been held and runs again,
+    // so that it never takes a transfer that the ring launched before the reset.
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            ring_held_observed <= 1'b0;
+        else if (ring_held_seen)
+            ring_held_observed <= 1'b1;
+    end
+
+    assign core_run = ring_held_observed && !ring_held_seen;
 
     // HANDSHAKE BITS
     reg config_request;                            // clk_ring
@@ -79,10 +107,14 @@ module exseq_config_sync (
 
     // A fresh transfer carries the committed set, so it also serves a waiting commit.
     wire send_set = !fresh_sent || commit_waiting;
-    wire config_launch = !config_busy && (send_set || enable_waiting);
+    wire config_launch = ring_run && !config_busy && (send_set || enable_waiting);
 
-    always @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-        if (!ring_handshake_rst_n) begin
+    always @(posedge clk_ring or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            fresh_sent <= 1'b0;
+            commit_waiting <= 1'b0;
+            enable_waiting <= 1'b0;
+        end else if (!ring_run) begin
             fresh_sent <= 1'b0;
             commit_waiting <= 1'b0;
             enable_waiting <= 1'b0;
@@ -102,8 +134,12 @@ module exseq_config_sync (
 
     // RING SIDE: REQUEST HANDSHAKE
     // The payload is loaded at the launch edge and the request rises one edge later.
-    always @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-        if (!ring_handshake_rst_n) begin
+    always @(posedge clk_ring or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            config_busy <= 1'b0;
+            config_request <= 1'b0;
+            config_answered <= 1'b0;
+        end else if (!ring_run) begin
             config_busy <= 1'b0;
             config_request <= 1'b0;
             config_answered <= 1'b0;
@@ -136,8 +172,8 @@ module exseq_config_sync (
         .gated_clk (hold_clk)
     );
 
-    always @(posedge hold_clk or negedge ring_handshake_rst_n) begin
-        if (!ring_handshake_rst_n) begin
+    always @(posedge hold_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             hold_enable <= 1'b0;
             hold_fresh <= 1'b0;
             hold_payload <= 99'd0;
@@ -153,17 +189,17 @@ module exseq_config_sync (
 
     exseq_sync u_config_acknowledge_sync (
         .clk   (clk_ring),
-        .rst_n (ring_handshake_rst_n),
+        .rst_n (ring_rst_n),
         .d     (config_acknowledge),
         .q     (config_acknowledge_seen)
     );
 
     // CORE SIDE: CAPTURE AND CHECK
-    // The acknowledge rises with the capture. The staged payload is copied on three
-    // cycles later, and a reset of either domain in between clears the check and
-    // discards it.
+    // The acknowledge rises with the capture, and the staged payload is copied on four cycles
+    // later. A ring reset at or before the capture edge holds the core side by the third edge
+    // after it, which clears the check and discards the capture.
     wire       config_request_seen;
-    reg [1:0]  config_check;                       // core cycles since the capture
+    reg [2:0]  config_check;                       // core cycles since the capture
     reg        staging_enable;
     reg        staging_fresh;
     reg [98:0] staging_payload;
@@ -171,29 +207,32 @@ module exseq_config_sync (
 
     exseq_sync u_config_request_sync (
         .clk   (clk_core),
-        .rst_n (core_handshake_rst_n),
+        .rst_n (core_rst_n),
         .d     (config_request),
         .q     (config_request_seen)
     );
 
-    wire config_capture = config_request_seen && !config_acknowledge && (config_check == 2'd0);
-    wire config_copy = (config_check == 2'd3) && !(staging_enable && enable_write_valid);
+    wire config_capture = core_run && config_request_seen && !config_acknowledge && (config_check == 3'd0);
+    wire config_copy = (config_check == 3'd4) && !(staging_enable && enable_write_valid);
 
-    always @(posedge clk_core or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n) begin
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             config_acknowledge <= 1'b0;
-            config_check <= 2'd0;
+            config_check <= 3'd0;
+        end else if (!core_run) begin
+            config_acknowledge <= 1'b0;
+            config_check <= 3'd0;
         end else begin
             if (config_capture)
                 config_acknowledge <= 1'b1;
             else if (!config_request_seen)
                 config_acknowledge <= 1'b0;
             if (config_capture)
-                config_check <= 2'd1;
-            else if (config_check == 2'd1 || config_check == 2'd2)
-                config_check <= config_check + 2'd1;
+                config_check <= 3'd1;
+            else if (config_check != 3'd0 && config_check != 3'd4)
+                config_check <= config_check + 3'd1;
             else if (config_copy)
-                config_check <= 2'd0;
+                config_check <= 3'd0;
         end
     end
 
@@ -204,8 +243,8 @@ module exseq_config_sync (
         .gated_clk (staging_clk)
     );
 
-    always @(posedge staging_clk or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n) begin
+    always @(posedge staging_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             staging_enable <= 1'b0;
             staging_fresh <= 1'b0;
             staging_payload <= 99'd0;
@@ -426,10 +465,14 @@ module exseq_config_sync (
     wire       status_acknowledge_seen;
     wire       status_hold_clk;
 
-    wire status_launch = !status_busy;
+    wire status_launch = core_run && !status_busy;
 
-    always @(posedge clk_core or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n) begin
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            status_busy <= 1'b0;
+            status_request <= 1'b0;
+            status_answered <= 1'b0;
+        end else if (!core_run) begin
             status_busy <= 1'b0;
             status_request <= 1'b0;
             status_answered <= 1'b0;
@@ -456,8 +499,8 @@ module exseq_config_sync (
         .gated_clk (status_hold_clk)
     );
 
-    always @(posedge status_hold_clk or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n)
+    always @(posedge status_hold_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
             status_hold <= 64'd0;
         else
             status_hold <= {frame_count, dropped_rows, blanked_words, late_commits};
@@ -465,40 +508,45 @@ module exseq_config_sync (
 
     exseq_sync u_status_acknowledge_sync (
         .clk   (clk_core),
-        .rst_n (core_handshake_rst_n),
+        .rst_n (core_rst_n),
         .d     (status_acknowledge),
         .q     (status_acknowledge_seen)
     );
 
     // RING SIDE: STATUS CAPTURE AND CHECK
     wire       status_request_seen;
-    reg [1:0]  status_check;                       // ring cycles since the capture
+    reg [2:0]  status_check;                       // ring cycles since the capture
     reg [63:0] status_staging;
     wire       status_staging_clk;
 
     exseq_sync u_status_request_sync (
         .clk   (clk_ring),
-        .rst_n (ring_handshake_rst_n),
+        .rst_n (ring_rst_n),
         .d     (status_request),
         .q     (status_request_seen)
     );
 
-    wire status_capture = status_request_seen && !status_acknowledge && (status_check == 2'd0);
-    wire status_copy = (status_check == 2'd3);
+    wire status_capture = ring_run && status_request_seen && !status_acknowledge && (status_check == 3'd0);
+    wire status_copy = (status_check == 3'd4);
 
-    always @(posedge clk_ring or negedge ring_handshake_rst_n) begin
-        if (!ring_handshake_rst_n) begin
+    always @(posedge clk_ring or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             status_acknowledge <= 1'b0;
-            status_check <= 2'd0;
+            status_check <= 3'd0;
+        end else if (!ring_run) begin
+            status_acknowledge <= 1'b0;
+            status_check <= 3'd0;
         end else begin
             if (status_capture)
                 status_acknowledge <= 1'b1;
             else if (!status_request_seen)
                 status_acknowledge <= 1'b0;
             if (status_capture)
-                status_check <= 2'd1;
-            else if (status_check != 2'd0)
-                status_check <= status_check + 2'd1;
+                status_check <= 3'd1;
+            else if (status_copy)
+                status_check <= 3'd0;
+            else if (status_check != 3'd0)
+                status_check <= status_check + 3'd1;
         end
     end
 
@@ -509,8 +557,8 @@ module exseq_config_sync (
         .gated_clk (status_staging_clk)
     );
 
-    always @(posedge status_staging_clk or negedge ring_handshake_rst_n) begin
-        if (!ring_handshake_rst_n)
+    always @(posedge status_staging_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n)
             status_staging <= 64'd0;
         else
             status_staging <= status_hold;

@@ -5,7 +5,6 @@ module exseq_ring (
     input  wire         ring_rst_n,
     input  wire         core_rst_in_ring_n,
     input  wire         core_rst_n,
-    input  wire         ring_rst_in_core_n,
     input  wire         scan_en,
     // ring ports (clk_ring)
     input  wire         ring_data_in,
@@ -154,7 +153,6 @@ module exseq_ring (
         .ring_rst_n               (ring_rst_n),
         .core_rst_in_ring_n       (core_rst_in_ring_n),
         .core_rst_n               (core_rst_n),
-        .ring_rst_in_core_n       (ring_rst_in_core_n),
         .scan_en                  (scan_en),
         .commit_strobe            (commit_frame),
         .enable_strobe            (enable_strobe),

@@ -34,7 +34,6 @@ module exseq_slice #(
     wire core_rst_n;
     wire ring_rst_n;
     wire core_rst_in_ring_n;
-    wire ring_rst_in_core_n;
 
     exseq_reset_sync u_core_reset_sync (
         .clk       (clk_core),
@@ -55,13 +54,6 @@ module exseq_slice #(
         .rst_in_n  (rst_core_n),
         .test_mode (test_mode),
         .rst_out_n (core_rst_in_ring_n)
-    );
-
-    exseq_reset_sync u_ring_reset_core_sync (
-        .clk       (clk_core),
-        .rst_in_n  (rst_ring_n),
-        .test_mode (test_mode),
-        .rst_out_n (ring_rst_in_core_n)
     );
 
     // SCAN
@@ -91,7 +83,6 @@ module exseq_slice #(
         .ring_rst_n           (ring_rst_n),
         .core_rst_in_ring_n   (core_rst_in_ring_n),
         .core_rst_n           (core_rst_n),
-        .ring_rst_in_core_n   (ring_rst_in_core_n),
         .scan_en              (scan_en),
         .ring_data_in         (ring_data_in),
         .ring_frame_in        (ring_frame_in),
