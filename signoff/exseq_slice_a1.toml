@@ -55,8 +55,9 @@ reason = "test_mode bypasses the reset synchronizers to the reset ports, which t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_config_sync.config_request", "u_ring.u_config_sync.config_acknowledge",
-        "u_ring.u_config_sync.status_request", "u_ring.u_config_sync.status_acknowledge"]
-reason = "request and acknowledge of the configuration and status handshakes"
+        "u_ring.u_config_sync.status_request", "u_ring.u_config_sync.status_acknowledge",
+        "u_ring.u_config_sync.u_core_reset_seen_sync.second_stage"]
+reason = "request and acknowledge of the configuration and status handshakes, and the ring side's run flag"
 
 [[crossing]]
 scheme = "qualified"
