@@ -73,8 +73,9 @@ does.
      - A core reset alone after ring writes leaves the core on reset values;
        a ring reset during a transfer makes the core take a mix of bits.
      - high
-     - request and acknowledge handshake, reset copies in both domains,
-       fresh transfer of the committed set after a core reset
+     - request and acknowledge handshake, each side held while the other
+       domain is in reset, fresh transfer of the committed set after a core
+       reset
      - bench runs core_reset and ring_reset (each reset alone in mid-traffic and during a transfer, access in the first cycle after)
    * - R7
      - The 512x64 macro has its pins on the bottom edge in N, so the plan's
@@ -126,7 +127,8 @@ does.
        the ring never sees it and both handshakes wait for each other.
      - high
      - the ring's copy of the core reset asserts asynchronously and holds
-       for at least one ring cycle, clearing the ring's request
+       for at least one ring cycle, which holds the ring side clear, and the
+       core side waits until it has seen that hold
      - bench run core_reset (10 ns pulses swept across a transfer)
    * - S2
      - The column enable bank has no write path and no free cycle for a
@@ -139,8 +141,8 @@ does.
      - A ring reset 1 ns before the core's capture edge lets the core take a
        mix of old and cleared bits.
      - high
-     - staging register, copied on only if the ring reset stays inactive
-       for three core cycles after the capture
+     - staging register, copied on four core cycles after the capture; a
+       ring reset holds the core side by the third, which discards it
      - bench run ring_reset (ring resets placed around the core capture edge)
    * - S4
      - A scroll change written to the four slices one by one can straddle a

@@ -432,10 +432,14 @@ Where requests meet
    * - a ring reset during a transfer
      - the transfer is dropped on both sides, and a core that has a
        configuration keeps it and any pending set it had already taken; the
-       fresh transfer that follows is then ignored
-   * - a reset edge on the capture cycle
-     - the capture is discarded unless the other side's reset stays
-       inactive for three cycles after it
+       fresh transfer that follows is then ignored. A set or enable word that
+       the core captured before the reset may still be copied on, whole
+   * - the sending side's reset at or before the capture edge
+     - the capture is discarded
+   * - the other domain's reset on a copy edge
+     - the copy takes the captured value whole or not at all, and the
+       pending set, the column enable write, the status copies and the
+       TRANSFER reply each hold the old value or the new one
 
 Resets
 ======

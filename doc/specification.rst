@@ -472,10 +472,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through an
-``exseq_reset_sync`` in their own domain. Each reset also has a synchronizer
-in the other domain, so that each side of a transfer sees the other side's
-reset at once, however short the pulse, and holds it for at least one of its
-own cycles:
+``exseq_reset_sync`` in their own domain. The core reset also has one in the
+ring domain, which catches a pulse of any length and stays asserted for at
+least one ``clk_ring`` cycle. It clears nothing itself and only holds the
+ring side of the transfers (see Transfers):
 
 .. list-table::
    :header-rows: 1
@@ -485,16 +485,13 @@ own cycles:
      - resets
    * - ``rst_core_n``
      - ``clk_core``
-     - all core state
+     - all core state, the core side of both transfers among it
    * - ``rst_ring_n``
      - ``clk_ring``
-     - ring segment and ring registers
+     - ring segment, ring registers and the ring side of both transfers
    * - ``rst_core_n``
      - ``clk_ring``
-     - ring side of both transfers
-   * - ``rst_ring_n``
-     - ``clk_core``
-     - core side of both transfers
+     - nothing; holds the ring side of both transfers
 
 A reset of one domain alone clears that domain's state and holds its ports
 not ready: ``ras_ready``, ``fmt_req_ready`` and ``fmt_valid`` low for the
@@ -509,16 +506,39 @@ Both transfers use a four-phase request and acknowledge handshake through
 ``exseq_sync``, with the data held stable in a register of the sending side
 from before the request rises until the acknowledge returns. The receiving
 side captures the data into a staging register when it sees the request,
-and copies it on only if its synchronized copy of the other side's reset has
-stayed inactive for three of its own cycles after the capture. A reset that
-falls on the capture edge therefore discards the capture instead of applying
-a mix of old and cleared bits. Either reset clears both handshakes, and the
-ring side then starts with a fresh configuration transfer.
+and copies it on four of its own cycles after the capture.
 
-A short core reset (a 10 ns pulse) cannot deadlock the handshake. The
-ring-side copy of the core reset asserts asynchronously, clears the ring's
-request at once and holds it clear for at least one ``clk_ring`` cycle, so
-both sides restart from rest.
+Each side of the handshakes is reset asynchronously by its own domain's
+reset alone. A reset of the other domain *holds* it instead: the side is
+cleared at its own clock edges, and kept clear, while a synchronized flag
+shows the other domain in reset. The ring side runs while
+``u_core_reset_seen_sync`` (two flops on ``clk_ring`` behind the ring's
+synchronizer of the core reset) is high. This flag is also the ring side's
+run flag, which a ring reset clears at once, and the core side runs only
+while its own synchronized copy (``u_ring_held_sync``) shows it high. So no
+register that a copy, a copy's clock gate or the TRANSFER reply reads
+changes between two edges of the receiving clock, and the registers that
+keep running through the other domain's reset (the pending set, the column
+enable write, the status copies and the ring segment) load either the old
+value or the new one, whole.
+
+A reset of the sending side at or before a capture edge reaches the
+receiving side's hold by the third edge after the capture, one edge before
+the copy, so that capture is discarded. A reset after the capture edge
+lets the copy go ahead whole or discards it, depending on the phase. The
+ring side starts with a fresh configuration transfer whenever its hold
+ends.
+
+After its own reset the core side stays clear until it has seen the ring
+side held and then running again, so it never takes a transfer that the
+ring side launched before the core reset. A short core reset (a 10 ns
+pulse) therefore cannot deadlock the handshake or leave a stale request,
+since the ring's synchronizer holds the ring side for at least one
+``clk_ring`` cycle, which the core side sees. After a ring reset the ring
+side runs again four ``clk_ring`` edges after ``rst_ring_n`` rises, and the
+core side is held within four ``clk_core`` edges after it falls, so the core
+side is clear before the ring side launches again (``clk_ring`` is the
+slower clock in every mode).
 
 Scan
 ----
