@@ -256,8 +256,9 @@ Using four slices
 - Column enable words are written once the core's readies are up; a core
   reset drops one that waits.
 - The formatter requests all 16 blocks of each frame, and may repeat a block
-  only while no block's first row runs more than 726 rows ahead of the
-  lowest.
+  or change the order only where no pass leaves a block's first row more
+  than 726 rows ahead of the lowest. After a core reset of the slice it
+  starts again with block 0.
 - In the shift mode both clocks run at 40 ns with ``scan_en`` and
   ``test_mode`` high and both resets held inactive. Eight chains of about 980
   flops run on ``clk_core`` and one of about 610 on ``clk_ring``; the run

@@ -422,10 +422,11 @@ Where requests meet
        complete
    * - a commit whose target has passed
      - dropped and counted in LATE_COMMITS; the active set stays
-   * - a repeated or reordered request that takes a block's first row more
-     than 726 rows ahead of the lowest
-     - the pass waits for rows that cannot be released, and the slice stops
-       until a core reset; the formatter must not do this
+   * - a request after whose pass a block's first row is more than 726 rows
+       ahead of the lowest
+     - a later pass can wait for rows that cannot be released (once SCROLL
+       is lowered, for example), and the slice stops until a core reset.
+       The formatter must not do this.
    * - a core reset during a transfer
      - the transfer is dropped on both sides; after the reset a fresh
        transfer of the committed set follows, which the core applies at once

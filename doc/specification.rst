@@ -115,11 +115,15 @@ Slot accounting:
   every row up to ``R[b] + 49`` is written. It never reads a row that has
   not arrived, after a raster stall or a core reset alike.
 - A pass of block ``b`` can only complete while
-  ``R[b] + 49 <= min R + 775``, that is, while no block's first row is more
-  than 726 rows ahead of the lowest. The formatter requests every block in
-  each frame, and may repeat a block or change the order only within that
-  bound. A block that is never requested keeps ``min R`` low, the window
-  fills, and a pass that needs rows beyond it waits for good.
+  ``R[b] + 49 <= min R + 775``, that is, while ``R[b]`` is at most 726 rows
+  ahead of the lowest. The formatter requests every block in each frame,
+  and may repeat a block or change the order only where no pass leaves a
+  block's first row more than 726 rows ahead of the lowest, so block 15
+  takes an extra pass only at a SCROLL of 6 or less. After a core reset
+  ``R[b]`` is ``48 b`` again and the same rule applies, so the formatter
+  starts again with block 0. A block that is never requested keeps
+  ``min R`` low, the window fills, and a pass that needs rows beyond it
+  waits for good.
 - Row numbers are kept modulo 4096 in the hardware, with the slots counted
   apart, and every compare is a modular difference. The bound above keeps
   every live row within 2,048 of every other, so this equals the unbounded
