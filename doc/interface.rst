@@ -241,7 +241,8 @@ in SLICE_ID answers only broadcast frames.
 Registers
 ---------
 
-Addresses are in hexadecimal. Staged registers are read back as written.
+Addresses are in hexadecimal. Staged registers, ENABLE_ADDRESS, ENABLE_LOW
+and ENABLE_HIGH are read back as written.
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +333,23 @@ Addresses are in hexadecimal. Staged registers are read back as written.
      - read
      - 0
      - bit 0 a configuration transfer waits or runs, bit 1 a column enable
-       word waits or runs
+       word waits or runs. Bit 0 reads 1 from at most four ``clk_ring``
+       edges after ``rst_core_n`` falls, through the core reset, until the
+       fresh transfer that follows it is done.
    * - 10
      - FRAME_COUNT
      - 15:0
      - read
      - 0
-     - frame number of the last block 0 pass
+     - frame number, counted when a block 0 request is accepted, even if
+       its pass then waits for its rows
    * - 11
      - DROPPED_ROWS
      - 15:0
      - read
      - 0
-     - bad rows received
+     - bad rows, each counted when it is written into its slot (not while
+       the write queue holds it)
    * - 12
      - BLANKED_WORDS
      - 15:0
@@ -429,7 +434,9 @@ Where requests meet
        The formatter must not do this.
    * - a core reset during a transfer
      - the transfer is dropped on both sides; after the reset a fresh
-       transfer of the committed set follows, which the core applies at once
+       transfer of the committed set follows, which the core applies at once.
+       A commit made while the core is in reset is carried by that fresh
+       transfer alone and applied without waiting for its target.
    * - a ring reset during a transfer
      - the transfer is dropped on both sides, and a core that has a
        configuration keeps it and any pending set it had already taken; the
@@ -457,9 +464,10 @@ row 0.
 
 A ring reset (``rst_ring_n`` low) clears the ring registers to their reset
 values and SLICE_ID to 0, and the segment passes nothing (``ring_frame_out``
-and ``ring_data_out`` low) until two ``clk_ring`` edges after it rises. Frames
-already in the segment are lost. The core keeps running on its
-configuration. SLICE_ID must be set again by an enumerate frame.
+and ``ring_data_out`` low) until two ``clk_ring`` edges after it rises. The
+first input bit taken is the one sampled at the third ``clk_ring`` edge after
+the rise. Frames already in the segment are lost. The core keeps running on
+its configuration. SLICE_ID must be set again by an enumerate frame.
 
 In the shift mode (``test_mode`` high) the reset synchronizers pass the reset
 ports through, and the tester holds both resets inactive.

@@ -31,9 +31,11 @@ Terms
 - A *block pass* is the issue of the 192 mirror words (48 rows of four
   words) of one reset block, in row order and word order, in answer to one
   accepted block request.
-- A *frame* starts with every pass of block 0. The frame number is the
-  count of block 0 passes since the core reset (16 bits, wrapping), so the
-  first pass of block 0 is frame 1.
+- A *frame* starts at the edge that accepts a request for block 0, even if
+  that pass then waits for its rows. The frame number counts these edges
+  from the core reset (16 bits, wrapping), so the first pass of block 0 is
+  frame 1. The count and the decision on a pending set (see Configuration)
+  are taken at that edge.
 
 Mirror words
 ------------
