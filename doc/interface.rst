@@ -436,12 +436,14 @@ Where requests meet
      - the transfer is dropped on both sides; after the reset a fresh
        transfer of the committed set follows, which the core applies at once.
        A commit made while the core is in reset is carried by that fresh
-       transfer alone and applied without waiting for its target.
+       transfer alone and applied without waiting for its target. A status
+       transfer that the ring captured before the reset may still be copied
+       on, whole.
    * - a ring reset during a transfer
      - the transfer is dropped on both sides, and a core that has a
        configuration keeps it and any pending set it had already taken; the
        fresh transfer that follows is then ignored. A set or enable word that
-       the core captured before the reset may still be copied on, whole
+       the core captured before the reset may still be copied on, whole.
    * - the sending side's reset at or before the capture edge
      - the capture is discarded
    * - the other domain's reset on a copy edge
