@@ -34,7 +34,7 @@ CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
 	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
 	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before \
-	recovery-check-bad timing-by-kind
+	recovery-check-bad timing-by-kind reset-domains reset-domains-bad
 checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
 	spare-skips-bad reset-report-bad read-count-bad read-skip-bad recovery-check-bad
@@ -173,6 +173,54 @@ reset-report-bad:
 		echo "reset-report-bad: FAIL, the report ran on a layout without reset synchronizers"; exit 1; \
 	else \
 		echo "reset-report-bad: PASS, the report failed on tests/cases/hold_share_bad.def"; \
+	fi
+
+# RESET DOMAINS
+# Every register of the synthesized netlist against the registers that its D pin and its clock
+# gates' enables read in its own clock domain, with test_mode and scan_en held at 0.
+RESET_DOMAINS_NETLIST ?= $(CHECK_FLOW)/synth/synth.v
+RESET_DOMAINS_SDC ?= constraints/func.sdc
+RESET_DOMAINS_LIBERTY = $(CHECK_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach memory,$(CHECK_MEMORIES),$(CHECK_VIEWS)/lib/$(memory)_slow_1p08V_125C.lib)
+
+# reset_domains_run(netlist, log): the report, and a failure unless it ends on the pass line
+reset_domains_run = python3 scripts/reset_domains.py $(1) --liberty $(RESET_DOMAINS_LIBERTY) > $(2) 2>&1; status=$$?; \
+	cat $(2); \
+	if [ $$status -ne 0 ] && ! tail -n 1 $(2) | grep -q '^reset-domains: FAIL'; then \
+		echo "reset-domains: FAIL, the check stopped with status $$status (log $(2))"; \
+	fi; \
+	[ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^reset-domains: PASS'
+
+reset-domains:
+	@test -f $(RESET_DOMAINS_NETLIST) || { echo "reset-domains: FAIL, no netlist $(RESET_DOMAINS_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@$(call reset_domains_run,$(RESET_DOMAINS_NETLIST),$(CHECKS)/reset_domains.log)
+
+# A copy of the RTL whose configuration staging registers are cleared by the ring's reset as well,
+# so that the core's pending set loads from registers that a ring reset clears.
+RESET_DOMAINS_BAD = $(CHECKS)/reset_domains_bad
+reset-domains-bad: THREADS = $(CHECK_THREADS)
+reset-domains-bad:
+	@rm -rf $(RESET_DOMAINS_BAD) && mkdir -p $(RESET_DOMAINS_BAD)/rtl $(RESET_DOMAINS_BAD)/synth && cp $(CHECK_RTL) $(RESET_DOMAINS_BAD)/rtl/
+	@sed -i -e 's/^\( *wire *\)staging_clk;$$/&\n\1staging_rst_n = core_rst_n \& ring_rst_n;/' \
+		-e '/always @(posedge staging_clk or negedge core_rst_n)/,/^    end$$/ s/core_rst_n/staging_rst_n/g' \
+		$(RESET_DOMAINS_BAD)/rtl/exseq_config_sync.v
+	@grep -q '^ *wire *staging_rst_n = core_rst_n & ring_rst_n;$$' $(RESET_DOMAINS_BAD)/rtl/exseq_config_sync.v && \
+		grep -q 'always @(posedge staging_clk or negedge staging_rst_n)' $(RESET_DOMAINS_BAD)/rtl/exseq_config_sync.v && \
+		grep -q 'if (!staging_rst_n)' $(RESET_DOMAINS_BAD)/rtl/exseq_config_sync.v || \
+		{ echo "reset-domains-bad: FAIL, the configuration sync has no staging register reset to widen"; exit 1; }
+	@printf '%s\n' $(addprefix $(RESET_DOMAINS_BAD)/rtl/,$(notdir $(CHECK_RTL))) > $(RESET_DOMAINS_BAD)/synth/rtl.f
+	@$(call synthesize,$(RESET_DOMAINS_BAD)/synth/rtl.f,$(RESET_DOMAINS_SDC),$(RESET_DOMAINS_BAD)/synth) || \
+		{ echo "reset-domains-bad: FAIL, synthesis of the copy stopped (log $(RESET_DOMAINS_BAD)/synth/synth.log)"; exit 1; }
+	@log=$(RESET_DOMAINS_BAD)/check.log; \
+	if ( $(call reset_domains_run,$(RESET_DOMAINS_BAD)/synth/synth.v,$$log) ) > /dev/null; then \
+		echo "reset-domains-bad: FAIL, the check passed a pending set that loads from staging registers cleared by the ring's reset"; exit 1; \
+	elif grep -q '^crossing: `u_ring.u_config_sync.pending_set` \[[0-9]* bits\] <- `u_ring.u_config_sync.staging_payload` \[[0-9]* bits\] over rst_ring_n$$' $$log \
+			&& tail -n 1 $$log | grep -q '^reset-domains: FAIL, .* 0 errors,'; then \
+		echo "reset-domains-bad: PASS, $$(grep -m1 '^crossing: `u_ring.u_config_sync.pending_set` .* <- `u_ring.u_config_sync.staging_payload`' $$log)"; \
+		echo "reset-domains-bad: $$(tail -n 1 $$log)"; \
+	else \
+		echo "reset-domains-bad: FAIL, the check failed for another reason (log $$log)"; exit 1; \
 	fi
 
 # SPARE CELLS
