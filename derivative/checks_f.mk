@@ -153,7 +153,8 @@ F_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_FLOW=$(F_BUILD) CHECKS=$(F_CHE
 	RULED_BAD_DEF=$(F_BUILD)/9_final.def CONGESTION_OPTIONS="--window 256x64 --window-macros 16" \
 	KIND_SDC=constraints/f/func_150.sdc KIND_PERIOD=6.667
 
-F_CHECK_LIST = xprop scan-flush hold-share clock-report reset-report spare-reach ruled-list congestion timing-by-kind cell-area
+F_CHECK_LIST = xprop scan-flush hold-share clock-report reset-report spare-reach ruled-list congestion timing-by-kind cell-area \
+	reset-domains
 F_SELFTEST_LIST = xprop-broken scan-flush-cut clock-report-bad reset-report-bad spare-reach-bad spare-scan-rule-bad \
 	ruled-list-bad recovery-check-bad
 

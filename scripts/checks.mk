@@ -35,9 +35,9 @@ CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
 	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before \
 	recovery-check-bad timing-by-kind reset-domains reset-domains-bad
-checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count
+checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count reset-domains
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
-	spare-skips-bad reset-report-bad read-count-bad read-skip-bad recovery-check-bad
+	spare-skips-bad reset-report-bad read-count-bad read-skip-bad recovery-check-bad reset-domains-bad
 
 # sim_verdict(check, log, tag): the testbench's pass line after a clean exit, else its failure
 sim_verdict = \

@@ -40,6 +40,12 @@ step xprop make xprop
 step scan_flush make scan-flush SCAN_NETLIST=build/flow/4_global.v
 step spare_skips make spare-skips-bad
 
+# RESET DOMAINS
+# No register loads, in its own clock domain, from a register that a reset it does not share clears
+# asynchronously, on the synthesized netlist, and the check failing on a copy whose configuration
+# staging registers are cleared by the ring's reset too.
+step reset_domains make reset-domains reset-domains-bad
+
 # WINDOW READS
 # Every bench run with the read monitor, each issued word's bank reads against the enable rule,
 # and the monitor failing on a window that reads all four banks and the bench on one that skips one.
