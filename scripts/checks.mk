@@ -34,7 +34,7 @@ CLOCK_SPEF_fast ?= $(call FINAL_SPEF,_fast)
 .PHONY: checks checks-selftest xprop xprop-broken scan-flush scan-flush-cut hold-share hold-share-bad clock-report \
 	clock-report-bad spare-reach spare-reach-bad spare-scan-rule-bad spare-skips-bad reset-report reset-report-bad \
 	ruled-list ruled-list-bad congestion crosstalk-bad read-count read-count-bad read-skip-bad read-count-before \
-	recovery-check-bad timing-by-kind
+	recovery-check-bad timing-by-kind reset-edge reset-edge-bad
 checks: xprop scan-flush hold-share clock-report spare-reach reset-report read-count
 checks-selftest: xprop-broken scan-flush-cut hold-share-bad clock-report-bad spare-reach-bad spare-scan-rule-bad ruled-list-bad \
 	spare-skips-bad reset-report-bad read-count-bad read-skip-bad recovery-check-bad
@@ -72,6 +72,37 @@ xprop-broken:
 		echo "xprop-broken: FAIL, the check passed a ring without its frame stage reset"; exit 1; \
 	else \
 		echo "xprop-broken: PASS, the check failed on a ring without its frame stage reset"; \
+	fi
+
+# RESETS ON A COPY EDGE
+# Each domain's reset swept over the other domain's copy edge of the transfers, on the RTL or on the
+# copy that RESET_EDGE_RTL names.
+RESET_EDGE_RTL ?= $(CHECK_RTL)
+# reset_edge_run(folder, RTL files, check name)
+reset_edge_run = mkdir -p $(1) && \
+	$(call simulate,reset_edge_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(2) tests/reset_edge_tb.sv,$(1)/sim.log); status=$$?; \
+	grep '^RESET EDGE:' $(1)/sim.log; \
+	$(call sim_verdict,$(3),$(1)/sim.log,RESET EDGE)
+
+reset-edge:
+	@rm -rf $(CHECKS)/reset_edge
+	@$(call reset_edge_run,$(CHECKS)/reset_edge,$(RESET_EDGE_RTL),reset-edge)
+
+# A copy of the RTL whose pending set loads from the ring's held payload, which a ring reset clears,
+# instead of from the core's staging register.
+RESET_EDGE_BAD = $(CHECKS)/reset_edge_bad
+reset-edge-bad:
+	@rm -rf $(RESET_EDGE_BAD) && mkdir -p $(RESET_EDGE_BAD)/rtl && cp $(CHECK_RTL) $(RESET_EDGE_BAD)/rtl/
+	@grep -q 'pending_set <= staging_payload;' $(RESET_EDGE_BAD)/rtl/exseq_config_sync.v || \
+		{ echo "reset-edge-bad: FAIL, the pending set has no load from the staging payload to replace"; exit 1; }
+	@sed -i 's/pending_set <= staging_payload;/pending_set <= hold_payload;/' $(RESET_EDGE_BAD)/rtl/exseq_config_sync.v
+	@if ( $(call reset_edge_run,$(RESET_EDGE_BAD),$(addprefix $(RESET_EDGE_BAD)/rtl/,$(notdir $(CHECK_RTL))),reset-edge) ); then \
+		echo "reset-edge-bad: FAIL, the bench passed a pending set loaded from the ring's held payload"; exit 1; \
+	elif grep -q 'RESET EDGE FAIL: [1-9][0-9]* mixed outcomes' $(RESET_EDGE_BAD)/sim.log; then \
+		echo "reset-edge-bad: PASS, the bench failed on a pending set loaded from the ring's held payload:" \
+			"$$(grep -m1 -o 'RESET EDGE FAIL: [0-9]* mixed outcomes' $(RESET_EDGE_BAD)/sim.log | sed 's/^RESET EDGE FAIL: //')"; \
+	else \
+		echo "reset-edge-bad: FAIL, the bench failed for another reason (log $(RESET_EDGE_BAD)/sim.log)"; exit 1; \
 	fi
 
 # SCAN FLUSH
