@@ -46,6 +46,11 @@ step spare_skips make spare-skips-bad
 # staging registers are cleared by the ring's reset too.
 step reset_domains make reset-domains reset-domains-bad
 
+# RESET ON A COPY EDGE
+# Each transfer with the other domain's reset swept across its capture and copy edges, every outcome
+# the old value or the new one whole, and the bench failing on a pending set that loads from the ring.
+step reset_edge make reset-edge reset-edge-bad
+
 # WINDOW READS
 # Every bench run with the read monitor, each issued word's bank reads against the enable rule,
 # and the monitor failing on a window that reads all four banks and the bench on one that skips one.
