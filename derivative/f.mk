@@ -11,7 +11,7 @@ F_MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 F_MAKE = $(MAKE) --no-print-directory BUILD=$(F_BUILD) DESIGN_JSON=$(F_DESIGN) \
 	FUNC_SDC=constraints/f/func_150.sdc SHIFT_SDC=constraints/f/shift.sdc FLOORPLAN_SCRIPT=flow/floorplan_f.tcl \
 	EQUIV_JOB=tools/equiv_f.yaml MEMORIES="$(F_MEMORIES)" HANDOFF_MODES="func_150 shift" \
-	HANDOFF_CONSTRAINTS=constraints/f LAYOUT_SETTINGS="RECOVERY_KEPT_NS=0.33 $(F_TRIAL_SETTINGS)" \
+	HANDOFF_CONSTRAINTS=constraints/f LAYOUT_SETTINGS="RECOVERY_KEPT_NS=0.33 TAP_REPEATER_REACH=500 $(F_TRIAL_SETTINGS)" \
 	LAYOUT_INPUTS=derivative/f.mk
 
 $(F_DESIGN): $(REVISION1)/design.json derivative/f.py derivative/rtl/exseq_sram_512x64.v

@@ -137,11 +137,40 @@ proc tree_nets {block} {
 # repair at its inputs small. A tap sits beside the driver of the net it taps and drives the long
 # wire to its memory itself: placed at the memories, five taps on one upper net slowed half the tree
 # by 0.1 ns after routing.
-proc make_tap {clock_pin net name location size} {
+#
+# A derivative whose taps reach across its macro channels can give each tap that reaches farther than
+# TAP_REPEATER_REACH (um) a repeater beside its memory, so that the long wire ends on a buffer input
+# instead of the memory's clock pin, whose transition limit is 0.38 ns at fast.
+set tap_repeater_reach 0
+if {[info exists ::env(TAP_REPEATER_REACH)]} { set tap_repeater_reach $::env(TAP_REPEATER_REACH) }
+
+proc make_tap {clock_pin net name location size repeater} {
     $clock_pin connect $net
     set tap [insert_buffer -buffer_cell sg13g2_buf_$size -load_pins [list [get_pins [pin_name $clock_pin]]] \
         -location $location -buffer_name $name -net_name $name]
-    return [sta::sta_to_db_inst $tap]
+    set cells [list [sta::sta_to_db_inst $tap]]
+    if {$repeater} {
+        set pin_box [$clock_pin getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_pins [pin_name $clock_pin]]] \
+            -location $pin_location -buffer_name ${name}_repeater -net_name ${name}_repeater]
+        lappend cells [sta::sta_to_db_inst $buffer]
+    }
+    return $cells
+}
+
+# Undo a trial tap, from the memory's side back to the tree net.
+proc remove_tap {clock_pin cells} {
+    foreach cell [lreverse $cells] {
+        set net [$clock_pin getNet]
+        $clock_pin disconnect
+        set input [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        if {$cell ne [lindex $cells 0]} { $clock_pin connect $input }
+    }
 }
 
 estimate_parasitics -placement
@@ -181,7 +210,8 @@ dict for {memory old_net} $memory_taps {
         if {$at eq ""} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        lappend ranked [list [expr {abs($at + $tap_delay + 0.0002 * $distance - $target) + 0.0002 * $distance}] $net \
+        set delay [expr {$tap_delay + ($tap_repeater_reach > 0 && $distance > $tap_repeater_reach ? $tap_delay : 0)}]
+        lappend ranked [list [expr {abs($at + $delay + 0.0002 * $distance - $target) + 0.0002 * $distance}] $net \
             [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $distance]
     }
     if {![llength $ranked]} { error "no tree net to tap for [$memory getName]" }
@@ -190,30 +220,29 @@ dict for {memory old_net} $memory_taps {
     set best_error 1e9
     foreach item [lrange [lsort -real -index 0 $ranked] 0 2] {
         lassign $item - net location distance
+        set repeater [expr {$tap_repeater_reach > 0 && $distance > $tap_repeater_reach}]
         foreach size {8 16} {
-            set tap [make_tap $clock_pin $net $name $location $size]
+            set cells [make_tap $clock_pin $net $name $location $size $repeater]
             estimate_parasitics -placement
             set error [expr {abs($bank - [rise_arrival [pin_name $clock_pin]] - $lead)}]
             if {$error < $best_error} {
                 set best_error $error
-                set best [list $net $location $size $distance]
+                set best [list $net $location $size $distance $repeater]
             }
-            set tap_net [$clock_pin getNet]
-            $clock_pin disconnect
-            odb::dbInst_destroy $tap
-            odb::dbNet_destroy $tap_net
+            remove_tap $clock_pin $cells
         }
     }
 
-    lassign $best net location size distance
-    set tap [make_tap $clock_pin $net $name $location $size]
-    $tap setDoNotTouch 1
+    lassign $best net location size distance repeater
+    set cells [make_tap $clock_pin $net $name $location $size $repeater]
+    foreach cell $cells { $cell setDoNotTouch 1 }
+    set tap [lindex $cells 0]
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
     estimate_parasitics -placement
     set memory_at [rise_arrival [pin_name $clock_pin]]
-    puts [format "TAP %s on %s by %s over %.0f um: bank registers %.3f ns (%d), memory %.3f ns, lead %.3f ns" \
-        [$memory getName] [$net getName] [[$tap getMaster] getName] $distance $bank [dict size $arrivals] $memory_at \
-        [expr {$bank - $memory_at}]]
+    puts [format "TAP %s on %s by %s%s over %.0f um: bank registers %.3f ns (%d), memory %.3f ns, lead %.3f ns" \
+        [$memory getName] [$net getName] [[$tap getMaster] getName] [expr {$repeater ? " and a repeater" : ""}] \
+        $distance $bank [dict size $arrivals] $memory_at [expr {$bank - $memory_at}]]
 }
 detailed_placement
 
