@@ -131,8 +131,9 @@ proc tree_nets {block} {
 
 # MEMORY CLOCK TAPS
 # The window banks' read (clock to DOUT 6.42 to 6.73 ns at slow) needs about 0.3 ns of lead at
-# 7.143 ns with margin, so their taps aim at 0.7 ns, near the top of the 15% to 50% range of the
-# insertion delay. The lead comes from tapping the memory earlier, never from delaying the registers.
+# 7.143 ns with margin, so their taps aim at 0.62 ns. Routed leads have come out 0.1 ns below to
+# 0.13 ns above the aim, against a 50% limit of about 0.82 ns of the insertion delay, so a higher aim
+# put a bank over it. The lead comes from tapping the memory earlier, never from delaying the registers.
 # The column enable bank's read (5.15 to 5.30 ns) keeps its aim of 0.55 ns, which also keeps hold
 # repair at its inputs small. A tap sits beside the driver of the net it taps and drives the long
 # wire to its memory itself: placed at the memories, five taps on one upper net slowed half the tree
@@ -176,7 +177,7 @@ proc remove_tap {clock_pin cells} {
 estimate_parasitics -placement
 set tap_delay 0.12
 dict for {memory old_net} $memory_taps {
-    set lead [expr {[string match "u_window.*" [$memory getName]] ? 0.70 : 0.55}]
+    set lead [expr {[string match "u_window.*" [$memory getName]] ? 0.62 : 0.55}]
     set clock_pin [$memory findITerm A_CLK]
     set pin_box [$clock_pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
