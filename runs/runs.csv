@@ -42,3 +42,8 @@ f-4,clock tree (F trial),,,,,,899690,640badc,70 um channels (2060 x 2510 um); po
 clean-7,release from an empty build (all five),,,,,,,4c3de34,stopped in B's sign-off on a full disk; no verdict read
 clean-8,release from an empty build (all five),,,,,,,a81775a,stopped writing A1's hand-off constraints (no constraints folder given to the views step); fixed in 3ec8d0b
 clean-9,release from an empty build (all five),0.287,0,0.066,,0,845349,3ec8d0b,SIGNOFF PASS A B A1 B1 under --release; SIGNOFF OPEN F (cell area pending); record 18 19 18 18 18 equal; five DEFs equal to the whole runs; own checks and equivalence jobs pass; 80 min
+route-12,final (A),0.218,0,0.077,,0,848504,93a22a6,transfer resets held at the receiving clock's edges; window tap aim 0.62 ns; whole run passed all but the record before it was written
+eco-b-7,B stepping ECO on route-12,0.209,0,0.057,,0,849459,93a22a6,96 added 89 resized 16 moved (0.038%); whole run passed all but the record before it was written
+metal-a1-5,metal revision 1 on route-12,0.218,0,0.077,,0,848504,93a22a6,13 spare cells; none added moved or resized
+metal-b1-5,metal revision 1 on eco-b-7,0.209,0,0.057,,0,849459,93a22a6,13 spare cells; none added moved or resized
+f-5,final (F),0.510,0,0.070,,0,894991,93a22a6,12 memory taps with a repeater; cell area over 880000 (pending); whole run open on the goals and failed only the record before it was written
