@@ -97,8 +97,8 @@ The die is an L of 2,370 x 1,880 um with the northeast notch from x =
 holds no cells, wires or grid, and the top may route through it. The block
 uses Metal1 to Metal5 for signals. Its supply pins VDD and VSS are the
 TopMetal1 straps, and TopMetal2 is left to the chip. The block's own static
-drop is measured with the straps fed over the TopMetal1 pins (run route-11:
-0.087% at 40.4 mW, the 140 MHz grade), so the chip's share of the 3% limit is what remains above
+drop is measured with the straps fed over the TopMetal1 pins (run route-12:
+0.127% at 40.1 mW, the 140 MHz grade), so the chip's share of the 3% limit is what remains above
 the TopMetal1 pins.
 
 Power
@@ -112,35 +112,36 @@ signed off, because the block's sign-off runs the power step in
 step on the same layout with the workload run at 8.474 ns (``make
 power-118``). The workload streams full-rate rows
 into the window while the formatter takes words every cycle, 12,288 words
-in 15,402 core cycles, with the register ring running beside it.
+in 15,416 core cycles, with the register ring running beside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - part (run route-11, A)
+   * - part (run route-12, A)
      - mW at 140 MHz
      - mW at 118 MHz
    * - clock tree
-     - 7.39
-     - 6.26
+     - 7.11
+     - 6.03
    * - registers
      - 17.98
-     - 15.22
+     - 15.23
    * - combinational logic
-     - 5.45
-     - 4.60
+     - 5.44
+     - 4.59
    * - memories
-     - 9.54
-     - 8.05
+     - 9.53
+     - 8.04
    * - leakage
      - 0.01
      - 0.01
    * - total
-     - 40.36
-     - 34.13
+     - 40.06
+     - 33.88
 
-The workload's energy is 4.44 uJ in both grades, so power scales with the
-clock. B, A1 and B1 are within 0.02 mW of A at 140 MHz. The window reads a
+The workload's energy is 4.41 uJ at 140 MHz and 4.42 uJ at 118 MHz, so
+power scales with the clock. B, A1 and B1 are within 0.04 mW of A at
+140 MHz. The window reads a
 bank only when the word takes a mirror from it, 2.25 reads an issued word
 on the workload, so a pattern whose words take both rows and both words of
 a row reads up to three banks a word and spends more in the memories. The
@@ -190,8 +191,8 @@ Timing at the boundary
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's clocks must arrive with the block's insertion delay in view
-(a mean of 1.58 ns for ``clk_core`` and 1.15 ns for ``clk_ring`` at slow in
-run route-11, for both steppings and both metal revisions).
+(a mean of 1.62 ns for ``clk_core`` and 1.19 ns for ``clk_ring`` at slow in
+run route-12, for both steppings and both metal revisions).
 Raster ports have 4.2 ns outside, formatter ports 3.0 ns, ring
 ports 22 ns and scan ports 10 ns in the shift mode. Both resets are
 asynchronous inputs into synchronizers, bounded to 7 ns, and so are the
@@ -312,8 +313,8 @@ Outline and supplies
 F's die is an L of 2,000 x 2,580 um with the northeast notch from x =
 1,200 um and y = 1,419 um, larger than A's. The notch holds no cells,
 wires or grid, the signal layers are Metal1 to Metal5, and the supply pins
-are the TopMetal1 straps, as on A. The block's own static drop is 0.126%
-in run f-1.
+are the TopMetal1 straps, as on A. The block's own static drop is 0.225%
+in run f-5.
 
 Formatter-side pins
 -------------------
@@ -348,13 +349,13 @@ The raster pins run down the west edge from (0.36, 1,140.16) um at
 Power and timing
 ----------------
 
-Sign-off gives 44.99 mW on the workload at typical at 6.667 ns (run f-1),
-against the goal of 46.0 mW: 19.07 mW in registers, 9.56 mW in the
-memories, 9.35 mW in the clock tree and 7.02 mW in logic. No figure at slow
+Sign-off gives 44.70 mW on the workload at typical at 6.667 ns (run f-5),
+against the goal of 46.0 mW: 19.09 mW in registers, 9.56 mW in the
+memories, 9.00 mW in the clock tree and 7.06 mW in logic. No figure at slow
 or fast was run. The port budgets are A's, and both resets and the ring's
 handshake crossings are bounded to 6.5 ns. The mean ``clk_core`` insertion
-delay is 1.647 ns at slow in run f-1. The items of What the chip must
+delay is 1.676 ns at slow in run f-5. The items of What the chip must
 check apply to F as well. On F the crosstalk step flags no clock, reset or
-tie net, and five data nets at 0.64 to 0.70 of the supply (run record
-f-1). F is not signed off: its cell area, 897,912 um2, is over the goal of
+tie net, and one data net at 0.68 of the supply (run record f-5). F is not
+signed off: its cell area, 894,990 um2, is over the goal of
 880,000 um2 and stands in the pending list.

@@ -43,6 +43,10 @@ releases 1.0 to 1.2 by the commit of their clean rebuild.
      - ``1ebb4e2``
      - f-1, ``14df66a``; A, B, A1 and B1 as in 1.4
      - clean-9, ``3ec8d0b``
+   * - 1.6
+     - the commit that holds this row
+     - route-12, eco-b-7, metal-a1-5, metal-b1-5 and f-5, ``93a22a6``
+     - clean-10, ``d14fea2``
 
 Every release stays buildable from its commit, which holds its RTL,
 constraints, flow and its own copies of the locked files: ``make`` in a
@@ -55,6 +59,37 @@ tried. Each clean rebuild was run when its release was made and stands as
 that release's sign-off, and none has been repeated since. Release 1.5
 rebuilt release 1.4's four layouts byte for byte, so those also stand at
 ``3ec8d0b``.
+
+Release 1.6: transfer resets at the receiving clock's edges
+===========================================================
+
+- A reset of one domain now holds the other domain's side of both
+  transfers at that side's own clock edges instead of clearing it
+  asynchronously, and the copy comes four cycles after the capture
+  (specification, Resets and Transfers). No register that a copy, a
+  copy's clock gate or the TRANSFER reply reads can change between two
+  edges of the receiving clock, so a configuration set, a column enable
+  word, a status copy or the TRANSFER reply is old or new, never a mix.
+- The core no longer has a synchronizer of ``rst_ring_n``. It learns of a
+  ring reset from the ring side's run flag, and after its own reset waits
+  until it has seen the ring side held and running again.
+- New own checks: the reset-domain check on the synthesized netlist (38
+  crossing groups on release 1.5's RTL, none but the ring's synchronizer of
+  the core reset now) and the reset-edge bench, each with its bad copy, in
+  ``make checks`` and CI.
+- Every configuration was laid out again. The window taps aim at 0.62 ns
+  instead of 0.70 ns, after a first layout put bank 1's lead at 50% of the
+  insertion delay. F's taps beyond 500 um drive their memory through a
+  repeater, after a first layout missed a memory clock pin's transition
+  limit at fast. The B stepping's ECO and metal revision 1's ECO ran
+  unchanged on the new A. F's cell area is still over its goal (894,990
+  um2, run f-5) and pending.
+- The interface states the formatter's 726-row bound on the state that a
+  pass leaves, and closes six open points (DROPPED_ROWS, the enable
+  registers' read-back, a commit during a core reset, when a frame starts,
+  TRANSFER during a core reset, the first ring bit after a ring reset).
+
+Run records: route-12, f-5, clean-10.
 
 Release 1.5: derivative F
 =========================

@@ -465,9 +465,9 @@ unless the memory is clocked ahead of its registers. Every DOUT bit
 therefore goes straight into its capture register with no logic, and these
 registers sit along the macro's pin edge. The column enable bank (5.15 to
 5.30 ns) is treated the same way. Each window bank's SRAM clock pin is
-tapped about 0.6 to 0.7 ns ahead of its bank registers, which leaves the
-read 0.2 to 0.4 ns of slack (+0.287 to +0.363 ns in run route-11), and the
-column enable bank's about 0.55 ns.
+tapped about 0.5 to 0.7 ns ahead of its bank registers, which leaves the
+read 0.2 to 0.4 ns of slack (+0.218 ns at least in run route-12, bank 6
+with the smallest lead), and the column enable bank's about 0.55 ns.
 The lead also keeps the SRAMs' input hold (0.7 to 1.05 ns at slow against a
 flop's 0.3 to 0.45 ns clock to output) within a few delay cells, and their
 address and data setup is negative (-0.2 to -1.27 ns), while A_MEN and
@@ -865,9 +865,11 @@ and is then tapped from a tree net of the clock's polarity:
 
 - the tap is a ``buf_8`` or ``buf_16`` beside the driver of the net it
   taps, and drives the long wire to its memory itself
-- the window banks aim at 0.7 ns of lead and the column enable bank at
+- the window banks aim at 0.62 ns of lead and the column enable bank at
   0.55 ns, on placement estimates; the best three nets by arrival and
   distance are tried with each size, and the nearest to the aim is kept
+- a derivative can give a tap that reaches farther than a set length a
+  ``buf_8`` repeater beside its memory (F sets 500 um, see Derivative F)
 - a tree net takes at most three taps, and the trunk's nets and the taps'
   own nets are never tapped
 
@@ -876,10 +878,12 @@ with the long wires, and after routing half the registers arrived 0.1 ns
 late (skew at fast 17% of the insertion delay, run route-11, trial 6).
 Taps on the trunk's last net slowed every register by 0.12 ns (trial 4).
 The upper tree levels are inverters, so the earliest nets of the clock's
-polarity lead the registers by about 0.6 ns once routed, and the window
-banks' leads come out a little under their aim: 0.555 to 0.657 ns at slow
-in run route-11, where the first, inverting level led by 0.88 ns and more
-(trial 7).
+polarity lead the registers by about 0.6 ns once routed, where the first,
+inverting level led by 0.88 ns and more (run route-11, trial 7). Routed
+leads come out 0.1 ns below to 0.13 ns above the placement estimate: with
+an aim of 0.7 ns they were 0.555 to 0.657 ns in run route-11 but reached
+0.821 ns, 50% of the insertion delay, on the first layout of release 1.6.
+At 0.62 ns they are 0.519 to 0.702 ns at slow (32% to 43%, run route-12).
 
 Floorplan
 =========
@@ -1168,7 +1172,7 @@ bad_groups. It takes twelve at most, so the stalls case's second seed runs
 in the read-count check instead, on the RTL and in CI.
 
 On the frozen RTL and on metal revision 1's copy the runs cover every line
-(775) and 347 of 354 branches (run record route-11). No run reaches the
+(800) and 356 of 363 branches (run record route-12). No run reaches the
 seven others:
 
 .. list-table::
@@ -1187,9 +1191,10 @@ seven others:
      - each of these registers sits behind a clock gate that opens only
        when its load condition holds
 
-The bench catches 27 of 30 mutants, and 2 more were proved equivalent. Of
+The bench catches 27 of 30 mutants, and 4 more were proved equivalent. Of
 20 mutants in control logic it catches 19. The four survivors change
-nothing that the bench sees at the ports:
+nothing that the bench sees at the ports (A's numbers; F's are 7, 13, 23
+and 104):
 
 .. list-table::
    :header-rows: 1
@@ -1197,11 +1202,15 @@ nothing that the bench sees at the ports:
    * - mutant
      - change
      - why it survives
-   * - 5, 10, 22
-     - ``u_aligner.select_valid``, the status request synchronizer's first
-       stage and ``u_row_generator.row`` lose their reset
+   * - 6, 22
+     - ``u_aligner.select_valid`` and ``u_row_generator.row`` lose their
+       reset
      - each register is loaded before it is first used
-   * - 97
+   * - 12
+     - the ring's synchronizer of the core reset takes 0 instead of
+       ``rst_core_n`` in the test mode
+     - the bench runs in the functional modes only
+   * - 104
      - the status request is held one cycle longer
      - the request is still answered within its bound
 
@@ -1246,11 +1255,12 @@ each of the own checks on the final layout failing on its bad input.
    * - target
      - what it does
    * - ``ci``
-     - the test command, in 16 steps: sign-off's front end (lock, design,
+     - the test command, in 18 steps: sign-off's front end (lock, design,
        bench, coverage, mutants); the flow through global placement with
        its checks and the placed netlist's equivalence proof; X after
        reset; the scan flush; the spare skips failing on a renamed
-       register; the read-count check with the second stalls seed and its
+       register; the reset-domain check and the reset-edge bench, each with
+       its bad copy; the read-count check with the second stalls seed and its
        two bad copies; the saturation case on both RTL copies; the A layout
        to its final stage with the crosstalk step, and the recovery check
        failing when asked to keep 100 ns; the ruled list and its bad copy;
@@ -1266,8 +1276,13 @@ each of the own checks on the final layout failing on its bad input.
        metal-only ECO on A and B
    * - ``checks``, ``checks-selftest``
      - the own checks on the final layout (X after reset, scan flush, hold
-       share, clock report, spare reach, reset report, read count), and
-       each of them failing on its bad input
+       share, clock report, spare reach, reset report, read count, reset
+       domains, reset edge), and each of them failing on its bad input
+   * - ``reset-domains``, ``reset-edge``
+     - no register loads, in its own clock domain, from a register that a
+       reset it does not share clears asynchronously (on the synthesized
+       netlist); the other domain's reset swept across each transfer's
+       capture and copy edges, every outcome old or new and whole
    * - ``ruled-list``, ``congestion``, ``crosstalk-bad``
      - the ruled nets compared across the four layouts, global-route
        demand by region, and the crosstalk step stopping each flow on a
@@ -1581,32 +1596,42 @@ each window macro and one for the column enable bank). A trial tree on
 the first placement, the flow's own tree with A's trunk and taps, gave the
 builder's latency 1.50 to 1.56 ns, so no change to the tree was planned.
 
+F's taps cross its macro channels, and their wires can detour around the
+macros. In the first layout of release 1.6 bank 4's upper tap, 1,192 um
+from its memory, was routed over about 2,100 um of Metal4 and Metal5, and
+sign-off's extraction gave the memory's clock pin 0.404 ns at fast
+against its 0.38 ns limit. The flow's own extraction put that wire at a
+third of sign-off's resistance and could not see it. F therefore gives
+every tap that reaches farther than 500 um a ``buf_8`` repeater beside its
+memory, which 12 of the 17 taps have. The repeaters lower the leads,
+which no longer come near 50%.
+
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, run f-1, the flow's extraction
+   * - ``clk_core``, run f-5, the flow's extraction
      - slow
      - typical
      - fast
    * - mean insertion delay
-     - 1.647 ns
-     - 1.026 ns
-     - 0.672 ns
+     - 1.676 ns
+     - 1.039 ns
+     - 0.679 ns
    * - skew, share of the insertion delay
-     - 0.134 ns, 8.1%
-     - 0.072 ns, 7.0%
-     - 0.070 ns, 10.4%
-   * - memory tap lead
-     - 0.588 to 0.800 ns, 36% to 49%
-     - 0.365 to 0.487 ns
-     - 0.236 to 0.322 ns
+     - 0.142 ns, 8.5%
+     - 0.088 ns, 8.5%
+     - 0.060 ns, 8.8%
+   * - window memory tap lead
+     - 0.445 to 0.647 ns, 27% to 39%
+     - 0.281 to 0.408 ns
+     - 0.185 to 0.267 ns
 
 The limits are A's: skew at most 15% of the insertion delay, a mean
 insertion delay of at most 1.79 ns at slow, which the chip balances
 against, and a lead of 15% to 50%. F keeps 1.79 ns, although it is more
-than a quarter of F's own period (1.667 ns, which f-1 would meet by
-0.02 ns). The highest lead at slow is 49%, 24 ps under the 50% limit
-(14 ps at fast) and well above A's 42%.
+than a quarter of F's own period (1.667 ns, which f-5 misses by
+0.009 ns). The highest lead at slow is 39%, against 49% in run f-1,
+before the repeaters.
 
 Budgets and results
 -------------------
@@ -1616,7 +1641,8 @@ and about 1%). The plan started from the B stepping and added the read
 selects, the spares and the longer buses, and finding T2 of the design
 review added the ties of the eight added macros, the eight half-select scan
 flops and the enable split. Run f-1 measures 897,912 um2, over
-the goal by 17,912 um2, so the cell area of F is open.
+the goal by 17,912 um2, so the cell area of F is open. Run f-5, on
+release 1.6's RTL, measures 894,990 um2, still 14,990 um2 over.
 
 .. list-table::
    :header-rows: 1
