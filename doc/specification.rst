@@ -656,8 +656,8 @@ netlist of this revision.
      - 1 x 64
 
 The pending set holds 99 bits, of which synthesis keeps the 79 that are
-read. Of 8,449 registers, 6,417 are on a gated clock, 1,587 on the
-free-running ``clk_core`` and 445 on ``clk_ring``.
+read. Of 8,454 registers, 6,417 are on a gated clock, 1,589 on the
+free-running ``clk_core`` and 448 on ``clk_ring``.
 
 The four status counters (FRAME_COUNT, BLANKED_WORDS, DROPPED_ROWS and
 LATE_COMMITS) stay on the free-running clock although they seldom count.
