@@ -47,3 +47,4 @@ eco-b-7,B stepping ECO on route-12,0.209,0,0.057,,0,849459,93a22a6,96 added 89 r
 metal-a1-5,metal revision 1 on route-12,0.218,0,0.077,,0,848504,93a22a6,13 spare cells; none added moved or resized
 metal-b1-5,metal revision 1 on eco-b-7,0.209,0,0.057,,0,849459,93a22a6,13 spare cells; none added moved or resized
 f-5,final (F),0.510,0,0.070,,0,894991,93a22a6,12 memory taps with a repeater; cell area over 880000 (pending); whole run open on the goals and failed only the record before it was written
+clean-10,release from an empty build (all five),0.218,0,0.077,,0,848504,d14fea2,SIGNOFF PASS A B A1 B1 under --release; SIGNOFF OPEN F (cell area pending); record 18 19 18 18 18 equal; five DEFs equal to the whole runs; own checks and equivalence jobs pass; 83 min

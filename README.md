@@ -8,13 +8,13 @@ The exposure sequencer slice of a maskless direct-imaging controller. It turns p
 
 | configuration | what it is | layout: run, commit | verdict | verdict from |
 |---|---|---|---|---|
-| A `exseq_slice` | base stepping, 140 and 118 MHz | route-12, 93a22a6 | CLEAN_A | clean-10, d14fea2 |
-| B `exseq_slice_b` | extended-temperature stepping, an ECO on A | eco-b-7, 93a22a6 | CLEAN_B | clean-10, d14fea2 |
-| A1 `exseq_slice_a1` | metal revision 1 of A, BLANKED_WORDS holds at 65,535 | metal-a1-5, 93a22a6 | CLEAN_A1 | clean-10, d14fea2 |
-| B1 `exseq_slice_b1` | metal revision 1 of B | metal-b1-5, 93a22a6 | CLEAN_B1 | clean-10, d14fea2 |
-| F `exseq_slice_f` | window on sixteen 256x64 macros, 150 MHz, its own L | f-5, 93a22a6 | CLEAN_F | clean-10, d14fea2 |
+| A `exseq_slice` | base stepping, 140 and 118 MHz | route-12, 93a22a6 | SIGNOFF PASS | clean-10, d14fea2 |
+| B `exseq_slice_b` | extended-temperature stepping, an ECO on A | eco-b-7, 93a22a6 | SIGNOFF PASS | clean-10, d14fea2 |
+| A1 `exseq_slice_a1` | metal revision 1 of A, BLANKED_WORDS holds at 65,535 | metal-a1-5, 93a22a6 | SIGNOFF PASS | clean-10, d14fea2 |
+| B1 `exseq_slice_b1` | metal revision 1 of B | metal-b1-5, 93a22a6 | SIGNOFF PASS | clean-10, d14fea2 |
+| F `exseq_slice_f` | window on sixteen 256x64 macros, 150 MHz, its own L | f-5, 93a22a6 | SIGNOFF OPEN, **not signed off** | clean-10, d14fea2 |
 
-Release 1.6 makes a reset of one domain hold the other domain's side of the transfers at that side's own clock edges, so that no transfer copies a mix of old and cleared bits, and lays out every configuration again. Clean-10 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. CLEAN_SENTENCE The whole runs named in the table were judged with the kit's extra DRC rules. Nothing that sign-off judges on A, B, A1 or B1 is open. F's cell area is open, and the weaknesses that stand are listed under Open items. Earlier releases are in *rosewood-exseq slice: release history*.
+Release 1.6 makes a reset of one domain hold the other domain's side of the transfers at that side's own clock edges, so that no transfer copies a mix of old and cleared bits, and lays out every configuration again. Clean-10 is one `make release` from a fresh clone with an empty build folder, A, B, A1 and B1 under the release bars and F without them. Its five final layouts equal, byte for byte, those of the whole runs named in the table, and its record checks found every figure equal. The whole runs named in the table were judged with the kit's extra DRC rules. Nothing that sign-off judges on A, B, A1 or B1 is open. F's cell area is open, and the weaknesses that stand are listed under Open items. Earlier releases are in *rosewood-exseq slice: release history*.
 
 ## Targets
 
