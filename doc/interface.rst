@@ -146,7 +146,13 @@ Ports
 
 Every handshake is valid/ready: a transfer takes place at a rising edge of
 ``clk_core`` at which both are high. A source keeps valid and its data
-stable until the transfer. All outputs come from registers.
+stable until the transfer, with one exception: a block request gives way to
+a core reset. From the fall of ``rst_core_n`` until ``fmt_req_ready`` rises
+again, the formatter may drop or change a waiting request, and the first
+request accepted after the reset must be for block 0 (see the
+specification, section Window). ``fmt_req_ready`` is low throughout, so a
+request dropped in that time is never taken. All outputs come from
+registers.
 
 Derivative F has these ports, and the behaviour at them of metal revision
 1 (A1), cycle for cycle, with ``clk_core`` at 6.667 ns.

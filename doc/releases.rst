@@ -44,7 +44,7 @@ releases 1.0 to 1.2 by the commit of their clean rebuild.
      - f-1, ``14df66a``; A, B, A1 and B1 as in 1.4
      - clean-9, ``3ec8d0b``
    * - 1.6
-     - the commit that holds this row
+     - ``6a5f656``
      - route-12, eco-b-7, metal-a1-5, metal-b1-5 and f-5, ``93a22a6``
      - clean-10, ``d14fea2``
 
@@ -90,6 +90,13 @@ Release 1.6: transfer resets at the receiving clock's edges
   TRANSFER during a core reset, the first ring bit after a ring reset).
 
 Run records: route-12, f-5, clean-10.
+
+After ``6a5f656`` the interface states that a block request gives way to a
+core reset: the formatter may drop a request that waits when ``rst_core_n``
+falls, and the first request accepted after the reset is for block 0, as
+the specification's section Window requires. A comment in the case
+generator was corrected to match. No RTL, constraint, flow script, test
+case or layout changed.
 
 Release 1.5: derivative F
 =========================

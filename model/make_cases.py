@@ -756,7 +756,8 @@ def case_core_reset(phases):
     case.passes(range(4, 16))
     case.passes(range(0, 8))
 
-    # long reset in mid-pass with a beat and a request held valid through it
+    # long reset in mid-pass; a beat or request presented when it falls is dropped at the next
+    # clk_core edge, and the requests start again with block 0
     case.core_reset(3 * 8474 + 1234, at_word=case.request_logical[-3] + 77, delay_ps=2100)
     case.add_rows(120)
     case.passes([0, 1])
